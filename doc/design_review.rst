@@ -1,0 +1,134 @@
+Luing-NTS design review
+=======================
+
+The plan was reviewed twice before design work, each time from the requirements and the plan alone, by working concrete
+cases through it. Findings R1 to R10 come from the first review and S1 to S6 from the second. Every finding was accepted
+and the specification was changed for it, and no requirement was eased. Names of the form ``test=NAME`` are runs of the
+testbench, and ``make model`` runs the Murphi models (``model/credit.m`` and ``model/nomination.m``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - The preferred queue rotated together with the fallback search, so an input whose preferred queue was empty
+       nominated its neighbour's preferred queue from then on. A cycle model of that rule gave 38 to 44% packet fill at
+       full uniform load, against at least 60%.
+     - The preferred queue is (port minus cycle) modulo 16 and the fallback searches upward from it, so a fallback
+       does not follow a neighbour's preference. S5 and S3 later replaced the search order and the phase.
+     - ``test=workload`` (``packet_fill_pct`` over its three schedules)
+   * - R2
+     - high
+     - A static word entering stage 1 one cycle after a nomination took the row still tagged with that nomination. The
+       output could grant it in an idle slot, a credit leaked for good, and the input advanced past a flit that was
+       never sent.
+     - The static word cancels the nomination of the cycle before. A row holding a static word has its nomination bit
+       clear, and arbiters grant only packet rows.
+     - ``test=directed`` (static word one cycle after each nomination), ``make model``
+   * - R3
+     - high
+     - With one nomination in flight per queue and a five-cycle loop, one flow reached 0.2 words per cycle and a full
+       permutation of flows 3.2 words per cycle for the whole switch.
+     - Up to five nominations of one queue in flight on successive entries, with refusal of the later ones and rewind.
+     - ``test=packet_flows`` (``packet_flow_words_per_cycle``), ``make model``
+   * - R4
+     - medium
+     - Swapping the two route nibbles at tx left the third switch with the first switch's output as its destination, so
+       a three-switch route went astray.
+     - A route of three nibbles in [31:20], shifted up by one at tx, with the rx port written into [23:20].
+     - scoreboard check of every packet in every run, ``test=directed`` (route nibbles at 0 and 15)
+   * - R5
+     - high
+     - Interchange entries had no valid bit. A static word missing in its capture slot, or an entry never written
+       since reset, was sent as a static word with old data or X.
+     - A valid bit per entry, set only by a static capture. An invalid entry, or a read index from ``TSI_DEPTH`` to 30,
+       sends an idle word.
+     - ``test=directed`` (missing word with hold 1 or more, first step after reset, read indexes ``TSI_DEPTH`` to 30 at
+       the built depth), the four-state simulation
+   * - R6
+     - high
+     - ``rst_n`` alone in mid-traffic left the neighbours' credit counters and this block's out of step. Flits were
+       dropped downstream, counters could pass 8, and a flow could stop for good.
+     - ``rst_n`` is a link reset with a defined first edge of acceptance, and counters saturate at 8 with a sticky
+       error. S4 completed the rule.
+     - ``test=resets`` (mid-traffic, neighbours reset their credit state), ``test=directed`` (credit overflow),
+       ``make model``
+   * - R7
+     - high
+     - The schedule had no start or change point. A table or step length write mid-step, or an early or late
+       ``step_sync``, ran slots twice or never, and a table change over two words took effect across a step.
+     - A run bit. Tables and step length are written only while run is 0, only ``step_sync`` starts a step, and late
+       and early syncs set status bits.
+     - ``test=step_sync`` (start, late, early, write while running)
+   * - R8
+     - medium
+     - Synchronous resets sat behind closed clock gates, so queue counts survived ``rst_n`` and stayed X from power-up.
+       Asynchronous assertion into every flip-flop was untimed.
+     - Every clock-gate enable includes its reset, and both resets are asserted and released through synchronizers.
+     - ``test=resets`` (reset with queues holding flits), the four-state simulation, sign-off timing of the reset paths
+   * - R9
+     - medium
+     - An access during ``rst_n`` could not end at once with ``apb_pslverr``, because the ``pclk`` side learns of the
+       reset only through a synchronizer. Accesses near either edge were lost or hung.
+     - The error window is set by the ``pclk`` copy of the reset. A request already sent is dropped, and the minimum
+       length covers the copy.
+     - ``test=resets`` (an access at each ``pclk`` offset around both edges of ``rst_n``), ``test=apb``
+   * - R10
+     - medium
+     - A 10% late derate on the typical-only SRAM models understated the slow-corner read by about 65 ps, because the
+       kit's cells slow by about 1.4 times.
+     - The macros are derated late by 40% at the slow corner, and figures resting on their models are marked as
+       estimates.
+     - placed and sign-off timing at the slow corner with that derate in the constraints
+   * - S1
+     - high
+     - A static word cancelled the first of two nominations of one queue. The core had refused nothing, so it granted the
+       second, and the head moved past the first flit, which was lost while the second could be sent again.
+     - On cancel the input makes the nomination void, takes one off the in-flight count and skips that queue for one
+       cycle, so no later nomination of the queue exists.
+     - ``test=directed``, ``make model``
+   * - S2
+     - high
+     - Two nominations of one queue were refused. The first rewound the pointer, the queue was not nominated at once,
+       and the second refusal rewound it to the second flit, which was then sent and the first lost.
+     - A refusal rewinds to the head and makes the queue's other in-flight records void, whose results are ignored. The
+       core refuses the same input and output for four more arbitrations.
+     - ``test=directed``, ``make model``
+   * - S3
+     - medium
+     - A step of 1,024 slots kept the 16-cycle preference in phase with the schedule, so an input with steady traffic to
+       one output never nominated another whose only idle slots fell in those positions.
+     - pref_count is loaded from the step count at slot 0, so every input prefers every output in every slot position
+       within 16 steps.
+     - ``test=directed`` (short periodic step, every waiting flow served within a bound)
+   * - S4
+     - high
+     - With ``rst_n`` on one switch alone, a neighbour of the same design had no way to restore its credit counters for
+       the emptied queues, and its traffic to them stopped.
+     - All switches and clusters on connected links share one ``rst_n`` window, and no packet is sent until every end
+       accepts words again.
+     - ``test=resets`` (neighbours reset with the switch), ``make model`` (credit model, one end reset alone), the
+       integration notes
+   * - S5
+     - high
+     - With inputs 0 to 7 static to outputs 8 to 15, the upward fallback always landed on queue 0, which limited packet
+       fill to 56%.
+     - Queues are searched in the order port XOR pref_count XOR k, so the inputs nominate distinct outputs in every
+       cycle.
+     - ``test=workload`` (second schedule)
+   * - S6
+     - high
+     - After software cleared run, reloaded the tables and set run again, an entry still valid from the old schedule was
+       sent as a static word in the first step.
+     - Every interchange valid bit is cleared in every cycle in which run is 0.
+     - ``test=directed`` (reload without reset, hold across the step boundary)
+
+The recomputed budgets that held are derived in the specification: the area at 56% utilization, the macros' fit and the
+pin channels beside the centre column, the crossbar tracks, the 270 um wire stage, stage 4 and the credit loop, the
+static IR drop, the cell count against one sign-off level, and the Vt mix.

@@ -1,0 +1,457 @@
+Luing-NTS specification
+=======================
+
+Luing-NTS is the net transport switch of the emulator compute chip. It has 16 ports, and every port carries a 34-bit
+word and a 5-bit credit in each direction in every cycle of the 1.4 GHz switch clock. Two kinds of traffic share one
+16x16 crossbar. Static net words follow a slot table that the emulation compiler loads, and every port pair takes the
+same number of cycles. Memory and transactor packet flits wait in virtual-output queues and use the slots that the
+schedule leaves idle. The block is one of eight slices on the die. It is placed in a channel between two rows of
+processor clusters and is built in ASAP7 on a seven-layer stack (M1 to M7).
+
+The block is one flat level with the top module ``nts``. At about 85,000 cells it fits one sign-off level, and a flat
+level keeps the crossbar, whose paths span the whole block, inside one timing and placement run. The ports and registers
+are given in the interface specification (Luing-NTS ports and registers). Pin sides, the reset rule for connected
+switches and the hand-off views are given in the integration notes.
+
+Edge n is the n-th rising edge of ``clk``, and cycle n is the time between edge n and edge n+1. A register loaded at
+edge n holds its new value during cycle n.
+
+Units
+-----
+
+Every unit is one module in its own file. SRAMs, clock gates and synchronizers stand behind wrappers, so the RTL names
+no library cell outside them.
+
+=================== ====== ============= ==========================================================================
+unit                copies placed        contents
+=================== ====== ============= ==========================================================================
+``nts_input``       16     at its port   rx word register, type decode, queue write, head, count and in-flight
+                                         count of 16 queues, nomination, row register, tx credit register
+``nts_voq_ram``     16     at its port   wrapper of ``fakeregfile_128x64`` (1R1W), address {queue, entry}
+``nts_core``        1      centre column row entry registers, 16 column multiplexers, 16 arbiters, 256 credit counters,
+                                         refusal windows, grant return, slot broadcast
+``nts_arbiter``     16     in the core   round-robin grant among the nominating inputs of one output
+``nts_output``      16     at its port   slot entry pipeline, output column register, interchange, tx select,
+                                         route shift, tx word register, rx credit register
+``nts_interchange`` 16     in the output ``TSI_DEPTH`` entries of 32 data bits and a valid bit, one clock gate per entry
+``nts_slot_ram``    16     at its port   wrapper of ``fakeram_256x64`` (1RW), four 16-bit slot entries per word
+``nts_slot_timer``  1      west end      slot counter, step length, ``step_sync`` register
+``nts_apb``         1      west end      APB3 slave in ``pclk``, request handshake, register file in ``clk``
+``nts_sync``        many                 two-flop synchronizer
+``nts_reset_sync``  few                  reset synchronizer with ``test_mode`` bypass
+``nts_clock_gate``  many                 integrated clock gate
+=================== ====== ============= ==========================================================================
+
+Static path
+-----------
+
+Every static word passes the same six registers, whatever its input and output.
+
+===== ============= ============== ============== ============================================================
+stage register      unit           loaded at edge work before the register
+===== ============= ============== ============== ============================================================
+1     rx word       ``nts_input``  m              pin to flip-flop
+2     row           ``nts_input``  m+1            static word, or the head flit of the nominated queue
+3     row entry     ``nts_core``   m+2            repeated wire from the port to the centre column
+4     column        ``nts_core``   m+3            idle test, grant, crossbar multiplexer
+5     output column ``nts_output`` m+4            repeated wire from the centre column to the port
+6     tx word       ``nts_output`` m+5            interchange read or write, tx select, route shift
+===== ============= ============== ============== ============================================================
+
+A word sampled at the rx pins at edge m is on the tx pins during cycle m+5 when its hold is 0, and a hold of h cycles
+adds h. A testbench that drives the rx pins in cycle m-1 and samples the tx pins at edge m+6 counts 6 cycles, which is
+the most that the latency target allows. The farthest port pair sets this latency for all pairs, so no stage can be
+added later. The farthest port logic (the link ports at the ends) lies about 190 um along the block and up to 57 um
+across it from the face of the centre column, so stages 3 and 5 are budgeted for at most 270 um of repeated wire and
+carry nothing else.
+
+Slot table and interchange
+--------------------------
+
+Slot s is the cycle in which a word is in stage 6, that is, the cycle that begins with the edge at which the tx word
+register is loaded. Each output has 1,024 slot entries of 16 bits in its own slot SRAM. Table word w (0 to 255) of an
+output holds slots 4w to 4w+3, and slot 4w+k is in bits [16k+15:16k].
+
+====== =========== ====================================================================================
+bits   field       meaning
+====== =========== ====================================================================================
+15     capture     the column takes a static word from input ``source`` in this slot
+14:11  source      input port
+10:6   write index interchange entry that the captured word is written to (none when ``TSI_DEPTH`` or more)
+5      send        the output sends a static word in this slot
+4:0    read index  interchange entry that is sent (31 sends the word captured in this slot, hold 0)
+====== =========== ====================================================================================
+
+The capture and source fields of slot s select the row entries of cycle s-3 into the column register loaded at the edge
+that starts slot s-2. The write index, send and read index act on the tx word register loaded at the edge that starts
+slot s, together with stage 5, which then holds the column word that the capture selected. The column takes only a
+static word. When capture is 1 and the selected row entry is not static, the column holds an idle word. Multicast is
+several outputs naming one source in one slot.
+
+The tx word of slot s is chosen as follows.
+
+==================================== ==================================================================
+entry of slot s                      tx word
+==================================== ==================================================================
+send 1, read index 31                the stage-5 word if capture is 1 and that word is static, else idle
+send 1, read index below TSI_DEPTH   the entry's word as a static word if its valid bit is set, else idle
+send 1, any other read index         idle
+send 0                               the route-shifted packet flit if stage 5 holds one, else idle
+==================================== ==================================================================
+
+When capture is 1 and the write index is below ``TSI_DEPTH``, the entry takes the stage-5 data, and its valid bit is set
+when the stage-5 word is static and cleared otherwise. A read sees the entry as it was before the same edge's write. A
+word captured in slot s and sent in slot s+h has hold h. The interchange holds at most ``TSI_DEPTH`` words for each
+output at once, which bounds the hold time and never the throughput.
+
+Every valid bit is cleared by ``rst_n`` and in every cycle in which run is 0. A missing static word, an entry never
+written since the schedule started, and a word left from an earlier schedule therefore all leave as idle words, never as
+static words or packet flits.
+
+A slot is idle for packets when both capture and send are 0. Only then can the column take a granted packet flit.
+
+Schedule control
+----------------
+
+The control register's run bit starts and stops the schedule. While run is 0 the slot counter waits at slot 0, every
+slot reads as capture 0 and send 0, and the slot tables and the step length can be written. Every slot is then idle for
+packets, so packet traffic keeps flowing. The step length L is 1 to 1,024 slots (1,024 after reset), and the slots of a
+step are 0 to L-1.
+
+Only ``step_sync`` starts a step. When run is 1 and ``step_sync`` is sampled high at edge n, slot 0 is the cycle that
+starts at edge n+20, and slots 1, 2 and so on follow. Each edge at which ``step_sync`` is sampled high counts as one
+sync. The offset of K = 20 edges comes from the slot pipeline. The nomination for slot s is made in cycle s-6 and needs
+that slot's idle vector, which passes the core's field register (edge s-8), its broadcast register (s-7) and the input's
+own register (s-6). The slot fields therefore leave the outputs' registers in cycle s-9. The other 11 edges carry the
+``step_sync`` register, the counter, its distribution along the block and the table read ahead of the entry registers.
+
+A sync is on time when its slot 0 directly follows slot L-1, that is, when it is sampled 19 edges before the edge that
+starts slot L-1. A later sync leaves the counter in waiting slots after slot L-1 (capture 0, send 0, idle for packets)
+until its slot 0, and entering this wait sets the sticky late_sync bit. An earlier sync restarts the step at slot 0 and
+sets the sticky early_sync bit, and the slots of the old step that would have followed are not run. The first sync after
+run is set starts slot 0 and sets neither bit. A sync while run is 0 is ignored. When run is cleared the counter returns
+to waiting at slot 0 at once, and the exact edge is not specified, so software clears run only when the slots in flight
+no longer matter. STEP_COUNT counts the syncs that start a slot 0.
+
+One counter drives every output and the core through pipelines of equal depth, so every output is in the same slot in
+the same cycle. Each output reads one 64-bit table word every four slots while run is 1 and does not read its table
+while run is 0. The APB reaches the tables only while run is 0, so a table access and the read-ahead never meet on one
+SRAM.
+
+Packet path
+-----------
+
+Queues
+~~~~~~
+
+An input writes each packet flit (data [31:0]) into queue [31:28] of its queue SRAM, at address {queue, entry}. The flit
+sampled at edge m is written at edge m+1, and the queue's count changes at the same edge. A queue holds at most 8 flits,
+so the 128-entry SRAM holds 16 queues. A flit whose queue holds 8 flits in the cycle that it is written is dropped, even
+when a grant frees an entry in that cycle, and it sets the input's sticky drop_error bit.
+
+Each queue keeps a head (its oldest flit), a count (0 to 8) and an in-flight count of nominations that have neither
+returned nor been made void. The next entry to nominate is head plus in-flight. A queue is eligible when its count
+exceeds its in-flight count and its output is idle for packets in the slot of the arbitration.
+
+Nomination
+~~~~~~~~~~
+
+In each cycle t an input can nominate one queue. It searches the queues in the order port XOR pref_count XOR k, for k =
+0 to 15, and takes the first eligible one. For a fixed k this order is a permutation of the outputs over the inputs, so
+under full load the inputs nominate distinct outputs, also when inputs 0 to 7 send static words to outputs 8 to 15 in
+every slot. pref_count is a 4-bit count common to every input that increments every cycle. For the nomination whose
+arbitration is in slot 0 it is loaded with the low four bits of STEP_COUNT for that step. The preference phase therefore
+moves by one every step, and every input prefers every output in every slot position within 16 steps, even under a
+periodic schedule.
+
+The idle-for-packets vector of slot t+6 and pref_count stand in registers at the input during cycle t. A nomination made
+in cycle t passes the loop below, which closes in five cycles.
+
+====== ========================================================================
+edge   event for the nomination of cycle t
+====== ========================================================================
+t+1    queue SRAM address applied (entry head plus in-flight)
+t+2    row register loaded with the flit and its nomination
+t+3    row entry loaded in the core, arbitration during cycle t+3 for slot t+6
+t+4    column register and grant register loaded
+t+5    grant return register loaded at the input (the tx credit register)
+t+6    tx word register loaded with the flit when it was granted (slot t+6)
+====== ========================================================================
+
+The input sees the result during cycle t+5. Up to five nominations of one queue are in flight at once, for successive
+entries read in successive cycles, so a single flow can fill every idle slot of its output. The input keeps a five-deep
+record of its nominations, each with a valid bit, its queue and a void bit.
+
+Cancel, refusal and rewind
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A static word in stage 1 during cycle t+1 takes the row at edge t+2 and cancels the nomination of cycle t. The row's
+nomination bit is clear whenever it holds a static word, and the arbiters grant only rows of packet type. In cycle t+1
+the input marks the cancelled nomination void, decrements the queue's in-flight count and does not nominate that queue.
+The cancelled nomination was the youngest of its queue, so the next entry to nominate is the cancelled one and no later
+nomination of that queue can overtake it.
+
+A nomination that the core does not grant is refused. In cycle t+5 the returned result of nomination t is used only when
+its record is valid and not void. A grant advances the head and decrements the count and the in-flight count, and the
+input sends a credit for that queue on ``tx_credit``. A refusal sets the in-flight count to 0, which rewinds the queue
+to its head, the refused entry. It also marks every other record of that queue void, and the queue is not nominated in
+cycle t+5. Results of void records are ignored.
+
+When output o refuses a nomination of input i in the arbitration of cycle c, it also refuses every nomination of input i
+for output o arbitrated in cycles c+1 to c+4. These are exactly the nominations of that queue that were in flight, and
+the rewound nomination, made in cycle t+6 or later, is arbitrated in cycle c+6 or later. Flits of one queue therefore
+leave in order and never twice.
+
+Arbitration and credits
+~~~~~~~~~~~~~~~~~~~~~~~
+
+In the arbitration of cycle c for slot c+3, an output whose slot has capture 1 takes the row entry of ``source`` when it
+is static. When the slot is idle for packets, the candidates are the row entries that hold a packet flit with a
+nomination for the output (data [31:28]), that the output's refusal window for that input does not block, and whose
+next-hop queue (data [27:24]) has a nonzero credit counter. The candidate after the last input granted by that output
+wins. The column takes it, its credit counter decrements at the same edge, and the input is granted. In a send-only slot
+the column is idle. Every nominating row that is not granted is refused. A granted flit leaves in slot c+3.
+
+The core holds 256 credit counters, one for each output and next-hop queue, so that the grant and the decrement fall in
+one cycle. Each counts 0 to 8 and is set to 8 by ``rst_n``, matching the 8 entries of a queue at the neighbour. A credit
+on ``P_rx_credit`` passes the rx credit register at the port and a register in the core before it reaches counter (P,
+queue), which can only delay an increment and never grants beyond the neighbour's space. An increment and a decrement of
+one counter at one edge both apply. When the result exceeds 8 the counter holds 8 and the port's sticky credit_error bit
+is set.
+
+Route
+~~~~~
+
+A packet flit carries its route in its data. Bits [31:28] name the output at this switch, bits [27:24] the output at the
+next switch (the queue that its credit counts) and bits [23:20] the output at the switch after that. Bits [19:0] are
+payload. The tx stage shifts the route up by one nibble and writes the number of the input that the flit entered by into
+[23:20], so a route crosses at most three switches and the receiver learns the port that the flit last entered by. Both
+ends of a link are switches of this design or clusters that keep the same rules.
+
+APB and clock crossings
+-----------------------
+
+The APB3 slave runs on ``pclk`` at 100 MHz, asynchronous to ``clk``. The registers live in the ``clk`` domain and are
+reached through a four-phase request and acknowledge handshake with two-flop synchronizers. The address, write data and
+direction of a request are held in registers without reset, and the ``clk`` side reads them only after it has seen the
+synchronized request, so a request is either done whole or not at all. The access holds ``apb_pready`` low until the
+acknowledge returns, and the number of wait states is not fixed. A table command names the output and the table word,
+uses the two data registers, and completes after the SRAM operation.
+
+The crossings are the request, the held address and data, the acknowledge, the read data returned with it, the ``pclk``
+copy of the ``clk`` reset, and the two reset pins into their synchronizers. Every crossing is bounded by a maximum delay
+of one ``clk`` period (714 ps) without clock latency, and its hold check is false. The held address and data are loaded
+no later than the request rises, and the request needs two ``clk`` edges to pass its synchronizer, so a bound of one
+period on them is enough.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Both are active low and pass through a two-flop
+reset synchronizer in their own domain, so they are asserted and released on clock edges and timed like data. With
+``test_mode`` at 1 the synchronizers are bypassed. Every flip-flop resets synchronously, because ASAP7 scan flip-flops
+have no asynchronous reset, and every clock-gate enable includes its domain's reset, so gated registers see the reset.
+
+A reset of one domain leaves the other running. ``rst_n`` is a link reset. While it is in effect, rx words, rx credits
+and ``step_sync`` are ignored, tx words are idle and no tx credit is sent. After it, every queue is empty, every credit
+counter holds 8, run is 0, the step length is 1,024, the status and error bits and STEP_COUNT are 0, every interchange
+entry is invalid and the slot counter waits. The slot tables keep their contents. While ``presetn`` is asserted the APB
+port is in reset and the switch keeps forwarding with its last settings.
+
+Behind its synchronizer the ``clk`` reset passes three distribution registers, so every ``clk`` unit is in reset during
+cycle n exactly when ``rst_n`` was sampled low at edge n-5. When ``rst_n`` is first sampled low at edge a, the tx word
+and tx credit registers are idle from edge a+6. When r is the first edge at which ``rst_n`` is sampled high again, edge
+r+5 is the last at which the registers take their reset values, and rx words, rx credits and ``step_sync`` are accepted
+from edge r+6. On the ``pclk`` side, the first transfer served after ``presetn`` is released is the one whose setup
+phase is sampled at the third ``pclk`` edge after the first edge that samples ``presetn`` high. The interface
+specification gives every one of these edges with its outcome.
+
+The ``pclk`` side holds a two-flop copy of the ``clk`` reset. A transfer ends with ``apb_pslverr`` when that copy shows
+reset during its access phase or while it waits, and a request already sent to the ``clk`` side is then dropped. The
+``clk`` side accepts only a request that it has seen low after its own reset, so a dropped request is never performed
+after release. The error window is therefore defined in ``pclk`` edges by the copy, not by the pin.
+
+Each reset must stay low for at least 8 rising edges of ``pclk`` and 16 rising edges of ``clk``.
+
+The synchronizers delay a reset but do not shorten it, except that one edge can be lost to the sampling of an
+asynchronous pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - reset
+     - needs
+     - what the minimum length gives
+   * - ``rst_n``
+     - 1 ``clk`` edge in effect to reset every register, and 4 for the ``clk`` half of a handshake in flight to see
+       the request fall and lower the acknowledge
+     - at least 15 ``clk`` edges in effect
+   * - ``rst_n``
+     - up to 3 ``pclk`` edges before the copy shows the reset, then 1 to end a waiting access
+     - the copy set for at least 7 ``pclk`` edges, so every transfer in its access phase or waiting sees it
+   * - ``presetn``
+     - up to 3 ``pclk`` edges to take effect, then 1 to lower the request
+     - the ``pclk`` side in reset for at least 7 edges
+   * - ``presetn``
+     - 4 ``clk`` edges for the ``clk`` side to see the request fall and lower the acknowledge before release
+     - 16 ``clk`` edges also when both clocks run at 10 ns (scan shift, or a testbench with a fast ``pclk``)
+
+All switches and clusters on connected links share one ``rst_n`` window, as the integration notes require. Without it a
+neighbour keeps credit counters for queues that this block has emptied, and its traffic to them stops for good.
+
+Scan and clock gating
+---------------------
+
+Every flip-flop is a scan flip-flop on one of 16 chains, stitched in layout by location. The ``clk`` domain fills 15
+balanced chains (0 to 14) and the ``pclk`` domain chain 15. No chain ends on a synchronizer's first stage. ASAP7 scan
+flip-flops have only an inverted output, so the chains invert. The RTL ties ``scan_out`` low and the layout replaces the
+ties. In the ``shift`` mode ``scan_en`` and ``test_mode`` are 1, both clocks run at 10 ns (100 MHz), and every clock
+gate passes the clock through its test enable, which is ``scan_en``.
+
+Clock gates enable the interchange words, the queue pointers, the slot entry registers and the APB registers.
+
+Floorplan
+---------
+
+The outline is 4:1, with the long edges north and south against the cluster rows. The first estimate rests on the macros
+and on about 13,000 um2 of cells.
+
+=========================== ========================= ===============
+item                        size                      area (um2)
+=========================== ========================= ===============
+16 slot SRAMs               16.72 by 42.0 um each     11,236
+16 queue SRAMs              8.36 by 33.6 um each      4,494
+standard cells              first estimate            13,000
+total                                                 28,730
+core at 56% utilization     28,730 / 0.56             51,304
+=========================== ========================= ===============
+
+A 4:1 core of 51,304 um2 is 453 by 113 um. The first floorplan rounds this up to about 455 by 114 um (55.4%). The
+outline is fixed at RTL freeze from the synthesized and scanned area.
+
+============ ======================================================================================
+edge         pins
+============ ======================================================================================
+north        cluster ports 0 to 5, west to east, each on an equal segment, ``clk`` at the middle
+south        cluster ports 6 to 11, west to east
+west         link 12 (upper), link 13 (lower), ``apb_*``, ``pclk``, ``presetn``, ``rst_n``,
+             ``step_sync``, ``scan_en``, ``test_mode``, scan chains 0 to 7
+east         link 14 (upper), link 15 (lower), scan chains 8 to 15
+============ ======================================================================================
+
+Signal pins are on M5 on the long edges and on M4 on the short ones. Each port's slot SRAM and queue SRAM stand side by
+side (25.08 um together) on the port's own edge segment, flush with the core edge, in R0 or MY so that their M4 pins
+face the port's logic. The link ports' SRAMs stand at the ends of the long edges nearest their pins (link 12 north-west,
+link 13 south-west, link 14 north-east, link 15 south-east). The middle of the block is a macro-free column about 80 um
+wide for ``nts_core``, from about 187.5 to 267.5 um.
+
+A cluster segment is 455 / 6 = 75.8 um. Ports 2, 3, 8 and 9 share their segment with the centre column, which leaves
+35.8 um beside it and about 10.7 um of channel next to their SRAM pair. A cluster port has 78 signal pins, which need
+7.5 um at every second M5 track (96 nm), so the channel holds them.
+
+The slot SRAMs are 42 um deep, which leaves a band of 30 um between the north and south macro rows. The band carries the
+rows and columns on M4 and M6. About 900 signals cross each face of the centre column. In the band alone they have 625
+M4 tracks (48 nm pitch) and 351 M6 tracks (64 nm pitch, less the 25% for power), and would take 92% of them. They
+therefore also use M6 over the macro rows, which brings the M6 tracks to about 1,336 and the share to about 46%.
+
+Power grid and IR drop
+----------------------
+
+The chip grid feeds VDD and VSS on M7 along both long edges, so M7 carries vertical straps with pins at both ends. M5
+adds vertical straps and M6 horizontal ones, M1 and M2 carry the cell rails, and stacked via arrays join the layers. The
+power stripes of both nets together use at most 25% of the tracks of each layer above M3, which gives each net 12.5% of
+M5 and of M7. No shape is drawn on M8, M9, V7 or V8.
+
+The power estimate is 180 mW, of which 80 mW is in the macros (3 mW for each slot SRAM and 2 mW for each queue SRAM), so
+each net carries about 257 mA at 0.7 V. The current crosses at most 57 um, half the height, to the nearer feed. With the
+kit's sheet resistance of about 0.46 ohm per square on M5 and 0.40 on M7, 12.5% of each in parallel is about 1.7 ohm per
+square. For a current spread evenly over the core and fed at both long edges, the largest drop is the current times the
+sheet resistance times the height over eight times the width, 0.257 A x 1.7 x 114 / (8 x 455), or about 14 mV. The limit
+is 3% of 0.7 V, 21 mV, which leaves about 7 mV for vias and rails. The macros stand next to the feed, so the even spread
+is pessimistic. The limit is the block's own share, and the drop of the chip grid up to the block's M7 pins adds to it.
+
+Clocks
+------
+
+The ``clk`` tree starts at the north middle pin. The SRAM clock pins hang on the register tree. The tree is bounded in
+skew so that the port registers stay within 30 ps of the mean arrival, because the port budgets are given against that
+mean. The farthest sink is about 340 um from the pin (half the length plus the height), and the insertion delay is held
+under about 250 ps at the slow corner. The ``pclk`` tree is local to the west end.
+
+Timing budgets at the slow corner
+---------------------------------
+
+Setup is checked at SS, 0.63 V and 100 C with 5% OCV, and hold at SS and FF. The period of 714 ps less 25 ps of setup
+uncertainty leaves 689 ps, and 5% OCV leaves about 656 ps of path delay. Both SRAM models are typical-only, and the
+kit's cells slow by about 1.4 times from the typical to the slow corner, so the macros are derated late by 40% at the
+slow corner, beyond the 10% that sign-off asks. Figures that rest on these models are estimates.
+
+================================ ===========================================================================
+path                             budget
+================================ ===========================================================================
+rx pins to stage 1               689 ps less 250 ps (cluster) or 320 ps (link, ``step_sync``) outside
+nomination to queue SRAM address eligibility, XOR search and entry select, ahead of an SRAM setup of about
+                                 70 ps
+queue SRAM read to row (stage 2) a read of about 305 ps, which feeds only the row multiplexer
+wire stages 3 and 5              at most 270 um of repeated M6 wire, about 113 ps, about 258 ps with the
+                                 registers
+stage 4                          idle test, credit lookup, 16-way round robin, select fanout and 16-to-1
+                                 multiplexer, the longest logic in the block
+credit loop                      grant, decrement and next lookup, similar to stage 4
+stage 6 to tx pins               689 ps less 250 ps or 320 ps outside, straight from the tx register
+APB                              4 ns outside of the 10 ns ``pclk`` period
+================================ ===========================================================================
+
+Stage 4 closes with upsized LVT gates, with about 90 ps to spare before the wire inside the centre column, or with SLVT
+gates (about 190 ps). It misses with minimum-size LVT gates. SLVT cells are at most 32% of instances, and LVT gives the
+flip-flops and clock buffers.
+
+Sizing parameter
+----------------
+
+``TSI_DEPTH`` sets the interchange depth. It limits the hold time, never the throughput, and each entry adds 16 x 33
+flip-flops with their share of the read multiplexers. Its final value is chosen at the first synthesis to come nearest
+the planned 85,000 cells.
+
+============================ =================
+item                         value
+============================ =================
+planned                      18
+accepted                     4 to 20
+chosen at first synthesis    (to be filled in)
+cells at the chosen value    (to be filled in)
+============================ =================
+
+Verification
+------------
+
+The self-checking testbench is written from this specification, independently of the RTL. A reference model predicts
+every tx word and tx credit. It predicts static words exactly per cycle from the schedule. Packets are checked per input
+and queue flow, in order with the route shift, never duplicated or lost, and only in slots that the schedule leaves
+idle. The bench prints these figures.
+
+================================ ===================== ===============================================================
+figure                           run                   bound
+================================ ===================== ===============================================================
+``packet_fill_pct``              ``test=workload``     at least 60, the least over three schedules at full uniform
+                                                       load (no static traffic, inputs 0 to 7 static to outputs 8 to
+                                                       15 in every slot, random with 4 to 12 busy outputs per slot)
+``static_moved_words``           ``test=workload``     0 static words sent in another slot than scheduled, or lost
+``static_latency_cycles``        ``test=latency``      at most 6 for hold 0, the same for every port pair
+``port_words_per_cycle``         ``test=full_static``  at least 1.0, the least over ports and directions
+``packet_flow_words_per_cycle``  ``test=packet_flows`` at least 0.9 (project target), one flow alone and a full
+                                                       permutation, no static traffic, credits returned at once
+================================ ===================== ===============================================================
+
+The link credit protocol and the nomination and grant pipeline are model-checked in Murphi (``make model``, outside CI)
+at the smallest size at which two inputs collide on one output. The credit model checks that a counter plus the flits
+and credits in flight plus the receiver's occupancy equals the queue capacity, and that a reset of one end alone breaks
+it. The nomination model checks that every flit leaves once and in order under static cancel, refusal and rewind. The
+results of ``make model``, and what each model leaves out, are recorded in this section (to be filled in).
+
+RTL freeze
+----------
+
+The outline is fixed at RTL freeze from the synthesized and scanned area, at 56% starting utilization and 4:1. Freeze
+has not been declared yet.
