@@ -1,0 +1,40 @@
+BUILD ?= build
+THREADS ?= 4
+PLATFORM_DIR := $(BUILD)/platform
+SYNTH_DIR := $(BUILD)/synth
+PNR_DIR := $(BUILD)/nts
+export BUILD THREADS PLATFORM_DIR SYNTH_DIR PNR_DIR
+TSI_DEPTH ?= 18
+SYNTH_SDC := $(firstword $(wildcard constraints/nts_func.sdc) $(SYNTH_DIR)/clock.sdc)
+export TSI_DEPTH SYNTH_SDC
+
+.PHONY: all platform synth floorplan place cts route finish views bench signoff early model ci clean
+
+all: finish
+
+include tools/tools.mk
+include flow/flow.mk
+include model/model.mk
+
+platform: $(PLATFORM_DIR)/platform.mk
+
+$(PLATFORM_DIR)/platform.mk $(PLATFORM_DIR)/platform.tcl &: scripts/derive_platform.tcl
+	tclsh scripts/derive_platform.tcl $(PLATFORM_DIR)
+
+synth: $(SYNTH_DIR)/nts.v
+
+$(SYNTH_DIR)/clock.sdc:
+	mkdir -p $(SYNTH_DIR)
+	printf '%s\n' 'create_clock -name clk -period 714 [get_ports clk]' 'create_clock -name pclk -period 10000 [get_ports pclk]' > $@
+
+bench:
+	signoff run signoff/nts.toml --only lock,design,bench --out $(BUILD)/signoff/bench
+
+early: $(PNR_DIR)/2_place.def
+	signoff run signoff/nts.toml --early $(PNR_DIR)/2_place.def
+
+clean:
+	rm -rf $(BUILD)/*
+
+ci:
+	scripts/ci.sh

@@ -1,0 +1,37 @@
+#!/usr/bin/env bash
+# runs the landing checks in order and prints one result line per step
+set -u
+cd "$(dirname "$0")/.."
+
+jobs=${CI_JOBS:-8}
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name: $*"
+    local start=$SECONDS
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "=== $name: pass ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "=== $name: FAIL ($((SECONDS - start)) s)"
+    fi
+}
+
+for tool in signoff make tclsh python3 verilator openroad; do
+    command -v "$tool" >/dev/null || { echo "missing tool: $tool"; exit 1; }
+done
+
+mkdir -p build
+step function signoff run signoff/nts.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench}" -j "$jobs" --out build/signoff/ci-function
+step place make place THREADS="$jobs"
+step early signoff run signoff/nts.toml --early build/nts/2_place.def -j "$jobs" --out build/signoff/ci-early
+step floorplan make check-floorplan THREADS="$jobs"
+
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ] || { echo "failed steps: ${failures[*]}"; exit 1; }
