@@ -1,0 +1,11 @@
+PNR = laypnr -no_init -no_splash -exit -threads $(THREADS)
+SIM = poppy sim
+EQ = eqcheck --threads $(THREADS)
+
+-include tools/sim.mk
+
+$(SYNTH_DIR)/nts.v: tools/synth.tcl $(wildcard rtl/*.sv) $(SYNTH_SDC) $(wildcard constraints/*.sdc) $(PLATFORM_DIR)/platform.mk
+	mkdir -p $(SYNTH_DIR)
+	gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E 'FLOW-04[0-2]|PROOF-001' $(SYNTH_DIR)/synth.log || true
+	cat $(SYNTH_DIR)/summary.txt
