@@ -1,0 +1,183 @@
+source [file dirname [info script]]/settings.tcl
+
+read_lef $TECH_LEF
+foreach lef [concat $SC_LEF $ADDITIONAL_LEFS] {
+  read_lef $lef
+}
+read_libraries
+read_verilog $::env(NETLIST)
+link_design $design
+read_sdc $::env(SDC_FILE)
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# area with every flop counted as its scan twin
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[regexp {^DFFHQN(x[0-9]+_ASAP7_75t_.*)$} [$master getName] -> suffix]} {
+    set master [$db findMaster SDFH$suffix]
+  }
+  set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+# outline
+# Both sides are multiples of 2.16 um, which is eight rows and 45 M4 tracks, so that
+# macros flush with either long edge keep their pins on the M4 tracks.
+set utilization 0.56
+set grid 2.16
+set margin 2.16
+set core_height [expr {round(sqrt(($cell_area + $macro_area) / $utilization / 4.0) / $grid) * $grid}]
+set core_width [expr {4.0 * $core_height}]
+set core_llx $margin
+set core_lly $margin
+set core_urx [expr {$margin + $core_width}]
+set core_ury [expr {$margin + $core_height}]
+initialize_floorplan -site $PLACE_SITE \
+  -die_area [list 0 0 [expr {$core_urx + $margin}] [expr {$core_ury + $margin}]] \
+  -core_area [list $core_llx $core_lly $core_urx $core_ury]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.1f%%" \
+  $cell_area $macro_area $core_width $core_height \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+# tracks
+source $MAKE_TRACKS
+
+# macros by master and port
+set slot_master fakeram_256x64
+set queue_master fakeregfile_128x64
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master ni [list $slot_master $queue_master]} {
+    continue
+  }
+  if {![regexp {([0-9]+)[^0-9]*u_(slot|voq)_ram\W+u_macro$} [$inst getName] -> port kind]} {
+    error "macro [$inst getName] names no port"
+  }
+  set port [scan $port %d]
+  if {($kind eq "slot") != ($master eq $slot_master) || [info exists macro($port,$kind)]} {
+    error "macro [$inst getName] does not fit port $port"
+  }
+  set macro($port,$kind) $inst
+}
+if {[array size macro] != 32} {
+  error "found [array size macro] of the 32 macros"
+}
+
+# Each port owns a sixth of its long edge. The link ports share the end segments with
+# clusters 0, 5, 6 and 11, and the centre column is cut out of segments 2 and 3.
+set site_width [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / double($dbu)}]
+set column_width 80.0
+set segment [expr {$core_width / 6.0}]
+set centre [expr {$core_llx + $core_width / 2.0}]
+set column_lo [expr {$centre - $column_width / 2.0}]
+set column_hi [expr {$centre + $column_width / 2.0}]
+for {set port 0} {$port < 16} {incr port} {
+  if {$port < 12} {
+    set north [expr {$port < 6}]
+    set k [expr {$port % 6}]
+    set lo [expr {$core_llx + $k * $segment}]
+    set hi [expr {$lo + $segment}]
+    if {$k == 0} {
+      set lo [expr {$lo + $segment / 2.0}]
+    } elseif {$k == 5} {
+      set hi [expr {$hi - $segment / 2.0}]
+    } elseif {$k == 2} {
+      set hi $column_lo
+    } elseif {$k == 3} {
+      set lo $column_hi
+    }
+  } else {
+    set north [expr {$port == 12 || $port == 14}]
+    if {$port < 14} {
+      set lo $core_llx
+      set hi [expr {$core_llx + $segment / 2.0}]
+    } else {
+      set lo [expr {$core_urx - $segment / 2.0}]
+      set hi $core_urx
+    }
+  }
+  set lo [expr {$core_llx + ceil(($lo - $core_llx) / $site_width - 1e-6) * $site_width}]
+  set hi [expr {$core_llx + floor(($hi - $core_llx) / $site_width + 1e-6) * $site_width}]
+
+  # pins face the channel between the two macros, the slot table on the outer side
+  set slot $macro($port,slot)
+  set queue $macro($port,voq)
+  set slot_width [expr {[[$slot getMaster] getWidth] / double($dbu)}]
+  set queue_width [expr {[[$queue getMaster] getWidth] / double($dbu)}]
+  if {$hi <= $centre} {
+    set placement [list $slot $lo MY $queue [expr {$hi - $queue_width}] R0]
+  } else {
+    set placement [list $queue $lo MY $slot [expr {$hi - $slot_width}] R0]
+  }
+  foreach {inst x orient} $placement {
+    set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
+    set y [expr {$north ? $core_ury - $height : $core_lly}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# taps
+# The tap cell also serves as the endcap, so the short row pieces in the macro channels
+# (down to 9 um) still have a tap at each end.
+set halo_x 1.08
+set halo_y 0.54
+tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $halo_x -halo_width_y $halo_y
+
+# pins
+set die_ury [expr {$core_ury + $margin}]
+place_pin -pin_name clk -layer M5 -location [list $centre $die_ury] -force_to_die_boundary
+for {set port 0} {$port < 12} {incr port} {
+  set k [expr {$port % 6}]
+  set lo [expr {$core_llx + $k * $segment}]
+  set hi [expr {$lo + $segment}]
+  set edge [expr {$port < 6 ? "top" : "bottom"}]
+  set_io_pin_constraint -pin_names [get_ports [format cluster%02d_* $port]] -region $edge:$lo-$hi
+}
+
+# Short edges have pins only between the macro rows.
+set band_lo [expr {$core_lly + [[$macro(13,slot) getMaster] getHeight] / double($dbu) + 1.0}]
+set band_hi [expr {$core_ury - [[$macro(12,slot) getMaster] getHeight] / double($dbu) - 1.0}]
+set west_scan {}
+set east_scan {}
+for {set chain 0} {$chain < 16} {incr chain} {
+  if {$chain < 8} {
+    lappend west_scan scan_in\[$chain\] scan_out\[$chain\]
+  } else {
+    lappend east_scan scan_in\[$chain\] scan_out\[$chain\]
+  }
+}
+set west [list \
+  [get_ports link12_*] \
+  [get_ports {apb_* pclk presetn}] \
+  [get_ports [concat {rst_n step_sync scan_en test_mode} $west_scan]] \
+  [get_ports link13_*]]
+set east [list \
+  [get_ports link14_*] \
+  [get_ports $east_scan] \
+  [get_ports link15_*]]
+foreach edge {left right} groups [list $west $east] {
+  set total 0
+  foreach group $groups {
+    incr total [llength $group]
+  }
+  set top $band_hi
+  foreach group $groups {
+    set bottom [expr {$top - ($band_hi - $band_lo) * [llength $group] / double($total)}]
+    set_io_pin_constraint -pin_names $group -region $edge:$bottom-$top
+    set top $bottom
+  }
+}
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+
+save_stage 1_1_floorplan
