@@ -1,0 +1,35 @@
+module nts_credit_counter (
+  input  logic clk,
+  input  logic rst,
+  input  logic increment,
+  input  logic decrement,
+  output logic available,
+  output logic full
+);
+
+  logic [3:0] count;
+  logic [3:0] count_kept;
+  logic [3:0] count_taken;
+
+  // the count never exceeds 8, so bit 3 alone marks a full counter
+  assign available = count != 4'd0;
+  assign full = count[3];
+
+  // both results ahead of the late decrement
+  assign count_kept = count + {3'd0, increment & ~full};
+  assign count_taken = count - {3'd0, ~increment};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      count <= 4'd8;
+    end else if (decrement) begin
+      count <= count_taken;
+    end else begin
+      count <= count_kept;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst) !decrement || available);
+  assert property (@(posedge clk) disable iff (rst) count <= 4'd8);
+
+endmodule
