@@ -1,5 +1,5 @@
 module nts_interchange #(
-  parameter int TSI_DEPTH = 18
+  parameter int TSI_DEPTH = 20
 ) (
   input  logic        clk,
   input  logic        test_enable,

@@ -1,6 +1,6 @@
 module nts_output #(
   parameter int PORT = 0,
-  parameter int TSI_DEPTH = 18
+  parameter int TSI_DEPTH = 20
 ) (
   input  logic        clk,
   input  logic        rst,
