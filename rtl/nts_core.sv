@@ -105,16 +105,18 @@ module nts_core (
   end
 
   // row decode
+  // the rows are decoded where they arrive and kept one-hot beside the row entry, which takes
+  // the decoders out of stage 4 and leaves them on the wire stage, which has time to spare
   logic [15:0]       entry_static;
   logic [15:0][15:0] entry_target;
   logic [15:0][15:0] entry_next_hop;
 
-  always_comb begin
+  always_ff @(posedge clk) begin
     for (int i = 0; i < 16; i++) begin
-      entry_static[i] = entry_word[i][33:32] == 2'b01;
+      entry_static[i] <= row_word[i][33:32] == 2'b01;
       for (int k = 0; k < 16; k++) begin
-        entry_target[i][k] = entry_word[i][31:28] == 4'(k);
-        entry_next_hop[i][k] = entry_word[i][27:24] == 4'(k);
+        entry_target[i][k] <= row_word[i][31:28] == 4'(k);
+        entry_next_hop[i][k] <= row_word[i][27:24] == 4'(k);
       end
     end
   end

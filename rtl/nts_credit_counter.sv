@@ -12,7 +12,6 @@ module nts_credit_counter (
   logic [3:0] count_taken;
 
   // the count never exceeds 8, so bit 3 alone marks a full counter
-  assign available = count != 4'd0;
   assign full = count[3];
 
   // both results ahead of the late decrement
@@ -29,7 +28,19 @@ module nts_credit_counter (
     end
   end
 
+  // available is kept in its own register so that the credit loop starts from a flop
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      available <= 1'b1;
+    end else if (decrement) begin
+      available <= count_taken != 4'd0;
+    end else begin
+      available <= count_kept != 4'd0;
+    end
+  end
+
   assert property (@(posedge clk) disable iff (rst) !decrement || available);
   assert property (@(posedge clk) disable iff (rst) count <= 4'd8);
+  assert property (@(posedge clk) disable iff (rst) available == (count != 4'd0));
 
 endmodule

@@ -48,7 +48,9 @@ module nts_input #(
   end
 
   // queue pointers
-  logic [15:0][2:0] head;
+  // tail and next entry are kept beside head and count so that neither SRAM address needs an adder
+  logic [15:0][2:0] tail;
+  logic [15:0][2:0] next_entry;
   logic [15:0][3:0] count;
   logic [15:0][2:0] inflight;
 
@@ -98,7 +100,7 @@ module nts_input #(
   end
 
   assign write_enable = |write_queue;
-  assign write_entry = head[rx_queue] + count[rx_queue][2:0];
+  assign write_entry = tail[rx_queue];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -146,7 +148,7 @@ module nts_input #(
     nominate_entry = '0;
     for (int q = 0; q < 16; q++) begin
       nominate_queue = nominate_queue | ({4{nominate[q]}} & 4'(q));
-      nominate_entry = nominate_entry | ({3{nominate[q]}} & (head[q] + inflight[q]));
+      nominate_entry = nominate_entry | ({3{nominate[q]}} & next_entry[q]);
     end
   end
 
@@ -170,6 +172,8 @@ module nts_input #(
     logic       pointer_enable;
     logic       gated_clk;
     logic [2:0] head_reg;
+    logic [2:0] tail_reg;
+    logic [2:0] next_reg;
     logic [3:0] count_reg;
     logic [2:0] inflight_reg;
 
@@ -185,25 +189,33 @@ module nts_input #(
     always_ff @(posedge gated_clk) begin
       if (rst) begin
         head_reg <= '0;
+        tail_reg <= '0;
+        next_reg <= '0;
         count_reg <= '0;
         inflight_reg <= '0;
       end else begin
         head_reg <= head_reg + 3'(granted_queue[q]);
+        tail_reg <= tail_reg + 3'(write_queue[q]);
         count_reg <= count_reg + 4'(write_queue[q]) - 4'(granted_queue[q]);
         if (refused_queue[q]) begin
           inflight_reg <= '0;
+          next_reg <= head_reg;
         end else begin
           inflight_reg <= inflight_reg + 3'(nominate[q]) - 3'(granted_queue[q]) - 3'(cancel_queue[q]);
+          next_reg <= next_reg + 3'(nominate[q]) - 3'(cancel_queue[q]);
         end
       end
     end
 
-    assign head[q] = head_reg;
+    assign tail[q] = tail_reg;
+    assign next_entry[q] = next_reg;
     assign count[q] = count_reg;
     assign inflight[q] = inflight_reg;
 
     assert property (@(posedge clk) disable iff (rst) {1'b0, inflight_reg} <= count_reg);
     assert property (@(posedge clk) disable iff (rst) inflight_reg <= 3'd5);
+    assert property (@(posedge clk) disable iff (rst) tail_reg == 3'(head_reg + count_reg[2:0]));
+    assert property (@(posedge clk) disable iff (rst) next_reg == 3'(head_reg + inflight_reg));
   end
 
   // records and grant return
