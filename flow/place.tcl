@@ -165,6 +165,12 @@ foreach tie_port [dict keys $tie_ports] {
 global_connect
 estimate_parasitics -placement
 repair_design
+
+# setup repair
+# The stage-4 and credit loops are logic depth, not wire, so sizing and Vt swaps close most of
+# them before the tree; hold waits for the propagated clocks.
+estimate_parasitics -placement
+repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -skip_pin_swap
 detailed_placement
 check_placement -verbose
 global_connect
