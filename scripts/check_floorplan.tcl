@@ -229,6 +229,14 @@ proc driver_of {net} {
     set master [[$inst getMaster] getName]
     if {[string match BUF* $master]} {
       set driver [driver_of [[$inst findITerm A] getNet]]
+    } elseif {[string match INV* $master]} {
+      # repair may split a chain net with an inverter pair; an odd count shows as a trailing ~
+      set driver [driver_of [[$inst findITerm A] getNet]]
+      if {[string index $driver end] eq "~"} {
+        set driver [string range $driver 0 end-1]
+      } elseif {$driver ne ""} {
+        set driver "$driver~"
+      }
     } elseif {[string match ICG* $master]} {
       set driver [driver_of [[$inst findITerm CLK] getNet]]
     } else {
