@@ -76,8 +76,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "constraints/nts_func.sdc",
-      "constraints/nts_shift.sdc"
+      "constraints/nts_func.sdc"
     ]
   },
   "goal": {

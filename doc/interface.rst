@@ -215,8 +215,9 @@ access ends with ``apb_pslverr`` and changes nothing in these cases:
 
 - an address outside the table above,
 - a write to STEP_COUNT,
-- any access to STEP_LEN, TABLE_DATA0, TABLE_DATA1 or TABLE_CMD while run is 1,
-- a write to STEP_LEN whose bits [10:0] are 0 or above 1024,
+- a read or write of STEP_LEN while run is 1,
+- a write of TABLE_CMD while run is 1 (TABLE_DATA0 and TABLE_DATA1 are plain registers and stay accessible),
+- a write to STEP_LEN of 0 or of more than 1024, taking all 32 bits of ``apb_pwdata``,
 - the reset cases below.
 
 Resets and acceptance edges

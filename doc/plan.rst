@@ -62,8 +62,9 @@ A word sampled at the rx pins at edge m is on the tx pins during cycle m+5 when 
 adds h. A testbench that drives the rx pins in cycle m-1 and samples the tx pins at edge m+6 counts 6 cycles, which is
 the most that the latency target allows. The farthest port pair sets this latency for all pairs, so no stage can be
 added later. The farthest port logic (the link ports at the ends) lies about 190 um along the block and up to 57 um
-across it from the face of the centre column, so stages 3 and 5 are budgeted for at most 270 um of repeated wire and
-carry nothing else.
+across it from the face of the centre column, so stages 3 and 5 are budgeted for at most 270 um of repeated wire. Stage 3 also decodes the
+row's destination and next hop one-hot where the row arrives in the centre column, which takes the decoders out of stage
+4. Stage 5 carries nothing else.
 
 Slot table and interchange
 --------------------------
@@ -199,8 +200,13 @@ cycle t+5. Results of void records are ignored.
 
 When output o refuses a nomination of input i in the arbitration of cycle c, it also refuses every nomination of input i
 for output o arbitrated in cycles c+1 to c+4. These are exactly the nominations of that queue that were in flight, and
-the rewound nomination, made in cycle t+6 or later, is arbitrated in cycle c+6 or later. Flits of one queue therefore
-leave in order and never twice.
+the rewound nomination, made in cycle t+6 or later, is arbitrated in cycle c+6 or later. Only a refusal made outside a
+window opens one. A refusal that a window causes does not extend it, because otherwise the refusal of the nomination of
+cycle t+4 would hold the window open until cycle c+8 and refuse the rewound nomination again, and a queue nominated in
+every cycle would never be granted. Flits of one queue therefore leave in order and never twice.
+
+Each queue keeps a tail and a next-entry register beside its head and count (tail is head plus count, next entry is head
+plus the in-flight count, both modulo 8), so that neither queue SRAM address needs an adder.
 
 Arbitration and credits
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -258,7 +264,7 @@ counter holds 8, run is 0, the step length is 1,024, the status and error bits a
 entry is invalid and the slot counter waits. The slot tables keep their contents. While ``presetn`` is asserted the APB
 port is in reset and the switch keeps forwarding with its last settings.
 
-Behind its synchronizer the ``clk`` reset passes three distribution registers, so every ``clk`` unit is in reset during
+Behind its synchronizer the ``clk`` reset passes four distribution registers, so every ``clk`` unit is in reset during
 cycle n exactly when ``rst_n`` was sampled low at edge n-5. When ``rst_n`` is first sampled low at edge a, the tx word
 and tx credit registers are idle from edge a+6. When r is the first edge at which ``rst_n`` is sampled high again, edge
 r+5 is the last at which the registers take their reset values, and rx words, rx credits and ``step_sync`` are accepted
@@ -411,16 +417,18 @@ Sizing parameter
 ----------------
 
 ``TSI_DEPTH`` sets the interchange depth. It limits the hold time, never the throughput, and each entry adds 16 x 33
-flip-flops with their share of the read multiplexers. Its final value is chosen at the first synthesis to come nearest
-the planned 85,000 cells.
+flip-flops with their share of the read multiplexers. Its value was chosen at the first synthesis to come nearest
+the planned 85,000 cells. Each entry adds about 930 cells, so the top of the accepted range came nearest, and the
+first runs record keeps the counts. Later RTL changes (the decoded row entries and the extra queue pointers) raised the
+count to about 86,000 at the same depth.
 
 ============================ =================
 item                         value
 ============================ =================
 planned                      18
 accepted                     4 to 20
-chosen at first synthesis    (to be filled in)
-cells at the chosen value    (to be filled in)
+chosen at first synthesis    20
+cells at the chosen value    80,728 (78,867 at 18)
 ============================ =================
 
 Verification
@@ -447,8 +455,36 @@ figure                           run                   bound
 The link credit protocol and the nomination and grant pipeline are model-checked in Murphi (``make model``, outside CI)
 at the smallest size at which two inputs collide on one output. The credit model checks that a counter plus the flits
 and credits in flight plus the receiver's occupancy equals the queue capacity, and that a reset of one end alone breaks
-it. The nomination model checks that every flit leaves once and in order under static cancel, refusal and rewind. The
-results of ``make model``, and what each model leaves out, are recorded in this section (to be filled in).
+it. The nomination model checks that every flit leaves once and in order under static cancel, refusal and rewind, and
+that every queue can still empty from every reachable state. Each model is also run with the rules that the plan had
+before the second review, and those runs must fail with the expected message.
+
+======================================= ========== ======= =======================================================
+run                                     states     time    result
+======================================= ========== ======= =======================================================
+credit, common reset window             18,266     < 1 s   no error, no deadlock
+nomination, rules of this specification 1,022,061  about   no error, liveness holds
+                                                   4 min
+credit, reset of one end alone          457        < 1 s   credits are not conserved (expected)
+nomination, no cancel of later          52,477     1 s     a granted row does not hold its queue's head (expected)
+nominations
+nomination, rewind on every refusal     156,482    6 s     a granted row does not hold its queue's head (expected)
+======================================= ========== ======= =======================================================
+
+The nomination model was cut down to stay under five minutes. It has two inputs and two outputs, with input 1 holding
+only queue 0, queues of two entries and at most two arrivals per queue, static words at input 0 only, output 0 idle in
+every slot and only output 1's idle bit free, credit limited on output 0 alone, and a one-bit preference that toggles
+every cycle without the load at slot 0. The column, tx stage, route shift, tx credit and full-queue drop are not
+modelled, and a grant counts as the departure. Its liveness property shows that the queues can always still empty, which
+is weaker than showing that a flit with credit and idle slots is eventually granted under fair conditions, and it was not
+seen to fail on a planted fault. The credit model covers one direction of one link with two queues of capacity two, a
+wire of up to four words each way, untimed, with at most two reset windows, and takes the minimum reset length as
+release only when nothing is in flight on the link.
+
+The models fixed these rules, which the RTL follows. Only a refusal by credit or round robin opens a refusal window. A
+refusal and a static cancel of one queue in one cycle leave its in-flight count at 0, because the cancelled record is
+already void. A grant return and a static cancel of one queue in one cycle both decrement it. Eligibility and the
+nominated entry use the values at the start of the cycle.
 
 RTL freeze
 ----------
