@@ -34,7 +34,7 @@ module nts_arbiter (
   end
 
   // at most one grant, and only to a request
-  assert property (@(posedge clk) disable iff (rst) (grant & (grant - 16'd1)) == 16'd0);
-  assert property (@(posedge clk) disable iff (rst) (grant & ~request) == 16'd0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) (grant & (grant - 16'd1)) == 16'd0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) (grant & ~request) == 16'd0);
 
 endmodule

@@ -312,8 +312,8 @@ module nts_core (
 
   // grants go only to unblocked nominating packet rows
   for (genvar i = 0; i < 16; i++) begin : g_check
-    assert property (@(posedge clk) disable iff (rst) !granted[i] || (entry_nominate[i] && entry_word[i][33:32] == 2'b10));
-    assert property (@(posedge clk) disable iff (rst) !granted[i] || !(|(blocked[i] & entry_target[i])));
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) !granted[i] || (entry_nominate[i] && entry_word[i][33:32] == 2'b10));
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) !granted[i] || !(|(blocked[i] & entry_target[i])));
   end
 
 endmodule

@@ -39,8 +39,8 @@ module nts_credit_counter (
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst) !decrement || available);
-  assert property (@(posedge clk) disable iff (rst) count <= 4'd8);
-  assert property (@(posedge clk) disable iff (rst) available == (count != 4'd0));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !decrement || available);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) count <= 4'd8);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) available == (count != 4'd0));
 
 endmodule

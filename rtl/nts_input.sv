@@ -212,10 +212,10 @@ module nts_input #(
     assign count[q] = count_reg;
     assign inflight[q] = inflight_reg;
 
-    assert property (@(posedge clk) disable iff (rst) {1'b0, inflight_reg} <= count_reg);
-    assert property (@(posedge clk) disable iff (rst) inflight_reg <= 3'd5);
-    assert property (@(posedge clk) disable iff (rst) tail_reg == 3'(head_reg + count_reg[2:0]));
-    assert property (@(posedge clk) disable iff (rst) next_reg == 3'(head_reg + inflight_reg));
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) {1'b0, inflight_reg} <= count_reg);
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) inflight_reg <= 3'd5);
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) tail_reg == 3'(head_reg + count_reg[2:0]));
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) next_reg == 3'(head_reg + inflight_reg));
   end
 
   // records and grant return
@@ -260,6 +260,6 @@ module nts_input #(
   end
 
   // a void or missing nomination is never granted
-  assert property (@(posedge clk) disable iff (rst) !grant_return || result_live);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !grant_return || result_live);
 
 endmodule
