@@ -30,7 +30,7 @@ testbench, and ``make model`` runs the Murphi models (``model/credit.m`` and ``m
        never sent.
      - The static word cancels the nomination of the cycle before. A row holding a static word has its nomination bit
        clear, and arbiters grant only packet rows.
-     - ``test=directed`` (static word one cycle after each nomination), ``make model``
+     - ``test=packet_cases`` (a static word one to four cycles after a nomination), ``make model``
    * - R3
      - high
      - With one nomination in flight per queue and a five-cycle loop, one flow reached 0.2 words per cycle and a full
@@ -42,23 +42,23 @@ testbench, and ``make model`` runs the Murphi models (``model/credit.m`` and ``m
      - Swapping the two route nibbles at tx left the third switch with the first switch's output as its destination, so
        a three-switch route went astray.
      - A route of three nibbles in [31:20], shifted up by one at tx, with the rx port written into [23:20].
-     - scoreboard check of every packet in every run, ``test=directed`` (route nibbles at 0 and 15)
+     - scoreboard check of every packet in every run, ``test=packet_cases`` (route nibbles at their extremes)
    * - R5
      - high
      - Interchange entries had no valid bit. A static word missing in its capture slot, or an entry never written
        since reset, was sent as a static word with old data or X.
      - A valid bit per entry, set only by a static capture. An invalid entry, or a read index from ``TSI_DEPTH`` to 30,
        sends an idle word.
-     - ``test=directed`` (missing word with hold 1 or more, first step after reset, read indexes ``TSI_DEPTH`` to 30 at
-       the built depth), the four-state simulation
+     - ``test=static_cases`` (missing word with hold 1 or more, first step after reset, read indexes ``TSI_DEPTH`` to
+       30 at the built depth), the four-state simulation (``make sim``)
    * - R6
      - high
      - ``rst_n`` alone in mid-traffic left the neighbours' credit counters and this block's out of step. Flits were
        dropped downstream, counters could pass 8, and a flow could stop for good.
      - ``rst_n`` is a link reset with a defined first edge of acceptance, and counters saturate at 8 with a sticky
        error. S4 completed the rule.
-     - ``test=resets`` (mid-traffic, neighbours reset their credit state), ``test=directed`` (credit overflow),
-       ``make model``
+     - ``test=reset_switch`` (mid-traffic, neighbours reset their credit state), ``test=packet_cases`` (credit
+       overflow), ``make model``
    * - R7
      - high
      - The schedule had no start or change point. A table or step length write mid-step, or an early or late
@@ -71,14 +71,15 @@ testbench, and ``make model`` runs the Murphi models (``model/credit.m`` and ``m
      - Synchronous resets sat behind closed clock gates, so queue counts survived ``rst_n`` and stayed X from power-up.
        Asynchronous assertion into every flip-flop was untimed.
      - Every clock-gate enable includes its reset, and both resets are asserted and released through synchronizers.
-     - ``test=resets`` (reset with queues holding flits), the four-state simulation, sign-off timing of the reset paths
+     - ``test=reset_switch`` (reset with queues holding flits), ``make sim``, sign-off timing of the reset paths
    * - R9
      - medium
      - An access during ``rst_n`` could not end at once with ``apb_pslverr``, because the ``pclk`` side learns of the
        reset only through a synchronizer. Accesses near either edge were lost or hung.
      - The error window is set by the ``pclk`` copy of the reset. A request already sent is dropped, and the minimum
        length covers the copy.
-     - ``test=resets`` (an access at each ``pclk`` offset around both edges of ``rst_n``), ``test=apb``
+     - ``test=reset_switch`` (an access in each cycle of a transfer and around both edges of ``rst_n``),
+       ``test=reset_apb``, ``test=regs``
    * - R10
      - medium
      - A 10% late derate on the typical-only SRAM models understated the slow-corner read by about 65 ps, because the
@@ -92,29 +93,31 @@ testbench, and ``make model`` runs the Murphi models (``model/credit.m`` and ``m
        second, and the head moved past the first flit, which was lost while the second could be sent again.
      - On cancel the input makes the nomination void, takes one off the in-flight count and skips that queue for one
        cycle, so no later nomination of the queue exists.
-     - ``test=directed``, ``make model``
+     - ``test=packet_cases`` (static cancels in random traffic and one to four cycles after a nomination),
+       ``make model``
    * - S2
      - high
      - Two nominations of one queue were refused. The first rewound the pointer, the queue was not nominated at once,
        and the second refusal rewound it to the second flit, which was then sent and the first lost.
      - A refusal rewinds to the head and makes the queue's other in-flight records void, whose results are ignored. The
        core refuses the same input and output for four more arbitrations.
-     - ``test=directed``, ``make model``
+     - ``test=packet_cases`` (refused flits of one queue rewind while another queue keeps going), ``make model``
    * - S3
      - medium
      - A step of 1,024 slots kept the 16-cycle preference in phase with the schedule, so an input with steady traffic to
        one output never nominated another whose only idle slots fell in those positions.
      - pref_count is loaded from the step count at slot 0, so every input prefers every output in every slot position
        within 16 steps.
-     - ``test=directed`` (short periodic step, every waiting flow served within a bound)
+     - ``test=packet_cases`` (output 5 idle only in slot 0 of a short step, output 14 always idle, every waiting
+       flow served within a bound)
    * - S4
      - high
      - With ``rst_n`` on one switch alone, a neighbour of the same design had no way to restore its credit counters for
        the emptied queues, and its traffic to them stopped.
      - All switches and clusters on connected links share one ``rst_n`` window, and no packet is sent until every end
        accepts words again.
-     - ``test=resets`` (neighbours reset with the switch), ``make model`` (credit model, one end reset alone), the
-       integration notes
+     - ``test=reset_switch`` (neighbours reset with the switch), ``make model`` (credit model, one end reset alone),
+       the integration notes
    * - S5
      - high
      - With inputs 0 to 7 static to outputs 8 to 15, the upward fallback always landed on queue 0, which limited packet
@@ -127,7 +130,7 @@ testbench, and ``make model`` runs the Murphi models (``model/credit.m`` and ``m
      - After software cleared run, reloaded the tables and set run again, an entry still valid from the old schedule was
        sent as a static word in the first step.
      - Every interchange valid bit is cleared in every cycle in which run is 0.
-     - ``test=directed`` (reload without reset, hold across the step boundary)
+     - ``test=static_cases`` (words of an old schedule never leave after a reload)
 
 The recomputed budgets that held are derived in the specification: the area at 56% utilization, the macros' fit and the
 pin channels beside the centre column, the crossbar tracks, the 270 um wire stage, stage 4 and the credit loop, the

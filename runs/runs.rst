@@ -1,0 +1,24 @@
+Runs
+====
+
+One row for each run that decided something. Setup figures are at the slow corner (SS, 0.63 V, 100 C) with the
+functional SDC, 5% derates, the SRAM derate of 1.4, 25 ps of setup uncertainty and ideal clocks. Placement figures use
+wire estimates from placement. Hold is not judged before the clock tree. Area is standard-cell area without macros
+(15,730 um2 of macros come on top).
+
+===== ========= ========== ========= ============ ========== ====== ======== ===== ========= ======================================
+run   commit    stage      WNS (ps)  TNS (ps)     hold (ps)  ovfl   DRC      cells area um2  record
+===== ========= ========== ========= ============ ========== ====== ======== ===== ========= ======================================
+1     d8fd7b3   synthesis  -4.5 est  n/a          n/a        n/a    n/a      80.6k 12,494    `First synthesis and TSI_DEPTH`_
+2     d8fd7b3   placement  -62.9     -17,442.7    not run    n/a    n/a      --    --        `First placement`_
+3     (a)       placement  -82.3     -14,689.1    not run    n/a    n/a      --    --        `First placement`_
+4     ebb6451   placement  +18.2     0.0          not run    n/a    n/a      95.5k 16,478    `First placement`_
+===== ========= ========== ========= ============ ========== ====== ======== ===== ========= ======================================
+
+Cells after placement count taps, tie cells and repair buffers; a dash marks a figure that was not kept.
+(a) is a working tree between d8fd7b3 and 08dae31 that held the credit counter and row decode changes but not yet
+the queue pointers. The synthesis
+slack is the synthesis tool's own layout estimate, and its area is the cell area less the macros.
+
+.. _First synthesis and TSI_DEPTH: first_synthesis.rst
+.. _First placement: first_placement.rst
