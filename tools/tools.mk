@@ -1,8 +1,8 @@
 PNR = laypnr -no_init -no_splash -exit -threads $(THREADS)
 SIM = poppy sim
-EQ = eqcheck --threads $(THREADS)
 
 -include tools/sim.mk
+include tools/eq.mk
 
 $(SYNTH_DIR)/nts.v: tools/synth.tcl $(wildcard rtl/*.sv) $(SYNTH_SDC) $(wildcard constraints/*.sdc) $(PLATFORM_DIR)/platform.mk
 	mkdir -p $(SYNTH_DIR)
