@@ -15,6 +15,7 @@ all: finish
 include tools/tools.mk
 include flow/flow.mk
 include model/model.mk
+include checks.mk
 
 platform: $(PLATFORM_DIR)/platform.mk
 
