@@ -80,6 +80,13 @@ set segment [expr {$core_width / 6.0}]
 set centre [expr {$core_llx + $core_width / 2.0}]
 set column_lo [expr {$centre - $column_width / 2.0}]
 set column_hi [expr {$centre + $column_width / 2.0}]
+
+# M7 straps of both nets as the power grid places them, 0.544 um wide
+set strap_pitch 3.2
+set strap_first [expr {$core_llx + 0.6}]
+set strap_reach [expr {0.544 / 2.0 + 0.2}]
+set strap_shift [expr {round($strap_pitch / 2.0 / $site_width) * $site_width}]
+
 for {set port 0} {$port < 16} {incr port} {
   if {$port < 12} {
     set north [expr {$port < 6}]
@@ -114,9 +121,26 @@ for {set port 0} {$port < 16} {incr port} {
   set slot_width [expr {[[$slot getMaster] getWidth] / double($dbu)}]
   set queue_width [expr {[[$queue getMaster] getWidth] / double($dbu)}]
   if {$hi <= $centre} {
-    set placement [list $slot $lo MY $queue [expr {$hi - $queue_width}] R0]
+    set queue_x [expr {$hi - $queue_width}]
+    set pin_edge $queue_x
+    set inward -1
   } else {
-    set placement [list $queue $lo MY $slot [expr {$hi - $slot_width}] R0]
+    set queue_x $lo
+    set pin_edge [expr {$lo + $queue_width}]
+    set inward 1
+  }
+
+  # The queue SRAM leaves M4 free in a thin strip along its pin edge. Where an M7 strap
+  # runs over that edge, the router puts signal wire into the strip and shorts the
+  # SRAM's supply pins, so such a macro moves half a strap pitch into its channel.
+  set strap_phase [expr {fmod($pin_edge - $strap_first, $strap_pitch)}]
+  if {min($strap_phase, $strap_pitch - $strap_phase) < $strap_reach} {
+    set queue_x [expr {$queue_x + $inward * $strap_shift}]
+  }
+  if {$hi <= $centre} {
+    set placement [list $slot $lo MY $queue $queue_x R0]
+  } else {
+    set placement [list $queue $queue_x MY $slot [expr {$hi - $slot_width}] R0]
   }
   foreach {inst x orient} $placement {
     set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]

@@ -10,7 +10,7 @@ FLOW_COMMON = flow/settings.tcl $(PLATFORM_DIR)/platform.tcl $(SDC_FILE)
 run_stage = mkdir -p $(PNR_LOGS) && SIGNOFF_MODE=func SIGNOFF_ROLE=slow $(PNR) $(1) > $(PNR_LOGS)/$(2).log 2>&1 \
 	|| { tail -n 30 $(PNR_LOGS)/$(2).log; exit 1; }
 
-.PHONY: check-floorplan picture
+.PHONY: check-floorplan picture gds
 
 floorplan: $(PNR_DIR)/1_3_pdn.odb
 
@@ -36,3 +36,53 @@ picture: $(PNR_DIR)/place.png
 check-floorplan: $(PNR_DIR)/2_place.odb $(PNR_DIR)/scan_chains.txt
 	$(call run_stage,scripts/check_floorplan.tcl,check_floorplan)
 	tail -n 5 $(PNR_LOGS)/check_floorplan.log
+
+cts: $(PNR_DIR)/3_cts.odb
+
+route: $(PNR_DIR)/5_route.odb
+
+finish: $(PNR_DIR)/6_final.v gds
+
+$(PNR_DIR)/3_cts.odb $(PNR_DIR)/3_cts.def &: flow/cts.tcl $(FLOW_COMMON) $(PNR_DIR)/2_place.odb
+	$(call run_stage,flow/cts.tcl,3_cts)
+
+$(PNR_DIR)/4_groute.odb $(PNR_DIR)/4_groute.def &: flow/global_route.tcl $(FLOW_COMMON) $(PNR_DIR)/3_cts.odb
+	$(call run_stage,flow/global_route.tcl,4_groute)
+
+$(PNR_DIR)/5_route.odb $(PNR_DIR)/5_route.def &: flow/detail_route.tcl $(FLOW_COMMON) $(PNR_DIR)/4_groute.odb
+	$(call run_stage,flow/detail_route.tcl,5_route)
+
+$(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.def &: flow/eco.tcl $(FLOW_COMMON) $(PNR_DIR)/5_route.odb
+	$(call run_stage,flow/eco.tcl,6_eco)
+
+$(PNR_DIR)/6_final.v $(PNR_DIR)/6_final.spef &: flow/finish.tcl $(FLOW_COMMON) $(PNR_DIR)/6_final.odb
+	$(call run_stage,flow/finish.tcl,6_final)
+
+VIEWS_DIR = $(PNR_DIR)/views
+
+views: $(VIEWS_DIR)/nts_slow.lib $(VIEWS_DIR)/nts_fast.lib $(VIEWS_DIR)/nts.lef $(VIEWS_DIR)/nts.sdc \
+	$(VIEWS_DIR)/nts.v $(VIEWS_DIR)/nts.spef $(VIEWS_DIR)/nts.gds
+
+$(VIEWS_DIR)/nts_slow.lib $(VIEWS_DIR)/nts_fast.lib: $(VIEWS_DIR)/nts_%.lib: flow/views.tcl $(FLOW_COMMON) \
+	$(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.spef
+	export VIEW_CORNER=$* && $(call run_stage,flow/views.tcl,views_$*)
+
+# the slow session writes the abstract and the constraints too
+$(VIEWS_DIR)/nts.lef $(VIEWS_DIR)/nts.sdc: $(VIEWS_DIR)/nts_slow.lib
+	test -s $@
+
+$(VIEWS_DIR)/nts.v: $(PNR_DIR)/6_final.v
+	mkdir -p $(VIEWS_DIR) && cp $< $@
+
+$(VIEWS_DIR)/nts.spef: $(PNR_DIR)/6_final.spef
+	mkdir -p $(VIEWS_DIR) && cp $< $@
+
+$(VIEWS_DIR)/nts.gds: $(PNR_DIR)/6_final.gds
+	mkdir -p $(VIEWS_DIR) && cp $< $@
+
+gds: $(PNR_DIR)/6_final.gds
+
+$(PNR_DIR)/6_final.gds: scripts/gds.py $(PNR_DIR)/6_final.def $(PLATFORM_DIR)/platform.mk
+	mkdir -p $(PNR_LOGS) && klayout -zz -r scripts/gds.py -rd platform=$(PLATFORM_DIR) \
+		-rd def_file=$(PNR_DIR)/6_final.def -rd out=$@ > $(PNR_LOGS)/gds.log 2>&1 || { tail -n 30 $(PNR_LOGS)/gds.log; exit 1; }
+	tail -n 3 $(PNR_LOGS)/gds.log

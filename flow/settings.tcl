@@ -21,3 +21,25 @@ proc save_stage {name} {
   write_db $::results/$name.odb
   write_def $::results/$name.def
 }
+
+# slow and fast corners
+# ASAP7 has one set of wire RC, so both corners share the platform's values.
+proc read_corners {} {
+  define_corners slow fast
+  foreach lib $::SLOW_LIB_FILES {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::FAST_LIB_FILES {
+    read_liberty -corner fast $lib
+  }
+}
+
+# A stage after the clock tree reads the SDC with the tree built, so that the port
+# budgets count from the mean arrival at the registers.
+proc load_built_stage {odb} {
+  read_corners
+  read_db $odb
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  source $::SET_RC_TCL
+}

@@ -1,0 +1,91 @@
+source [file dirname [info script]]/settings.tcl
+
+load_built_stage $results/5_route.odb
+set_dont_use $DONT_USE_CELLS
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock M4-$MAX_ROUTING_LAYER
+
+set block [ord::get_db_block]
+
+# The routed database goes out unchanged first, because extraction drops the router's
+# patches from the session.
+save_stage 6_final
+
+# extracted timing
+set rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+extract_parasitics -ext_model_file $rules
+write_spef $results/5_route.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $results/5_route.spef
+}
+
+# Hold is patched below 3 ps as well, because sign-off extracts afresh and can read
+# hold a few ps lower than this extraction.
+set hold_target 3
+set setup_slack [worst_slack -max]
+set hold_slack [worst_slack -min]
+puts [format "eco: routed setup slack %.2f ps, hold slack %.2f ps" $setup_slack $hold_slack]
+if {$setup_slack >= 0 && $hold_slack >= $hold_target} {
+  puts "eco: nothing to repair"
+  exit
+}
+
+# cells before the patch
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# patch
+remove_fillers
+global_route -start_incremental
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_target
+
+# Cells that the repair left alone are locked while the new and resized ones are
+# legalized, so that the rest of the routing stays valid.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+global_connect
+puts "eco: [llength $changed] new or changed cells"
+
+# reroute touched nets
+set touched {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched $net 1
+    }
+  }
+}
+foreach net [dict keys $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+detailed_route -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_ROUTING_LAYER \
+  -output_drc $results/reports/6_eco_drc.rpt -verbose 1
+
+# fill
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+global_connect
+check_placement -verbose
+
+save_stage 6_final
