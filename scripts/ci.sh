@@ -32,6 +32,9 @@ step function signoff run signoff/nts.toml --only "${CI_FUNCTION_CHECKS:-lock,de
 step place make place THREADS="$jobs"
 step early signoff run signoff/nts.toml --early build/nts/2_place.def -j "$jobs" --out build/signoff/ci-early
 step floorplan make check-floorplan THREADS="$jobs"
+step route make finish THREADS="$jobs"
+step route-check python3 scripts/check_route.py build/nts/reports
+step equivalence make eq THREADS="$jobs"
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ] || { echo "failed steps: ${failures[*]}"; exit 1; }

@@ -4,7 +4,11 @@ patience = 3
 
 [files]
 synth = "build/synth/nts.v"
-def = "build/nts/2_place.def"
+def = "build/nts/6_final.def"
+gds = "build/nts/6_final.gds"
+
+[platform]
+lef = ["build/platform/asap7_tech_1x_7m.lef", "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef", "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef"]
 
 [[macro]]
 name = "fakeram_256x64"

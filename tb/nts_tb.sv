@@ -255,6 +255,8 @@ module nts_tb;
 
   function automatic void observe_outputs();
     longint now;
+    if (!model.known)
+      return;
     now = model.cycle;
     for (int o = 0; o < PORTS; o++) begin
       word_t seen;
