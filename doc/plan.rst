@@ -361,6 +361,10 @@ rows and columns on M4 and M6. About 900 signals cross each face of the centre c
 M4 tracks (48 nm pitch) and 351 M6 tracks (64 nm pitch, less the 25% for power), and would take 92% of them. They
 therefore also use M6 over the macro rows, which brings the M6 tracks to about 1,336 and the share to about 46%.
 
+Where an M7 strap runs over the pin edge of a queue SRAM, the SRAM is moved half a strap pitch into its channel. The
+SRAM's abstract leaves a 0.1 um strip of M4 free along that edge, and a signal wire placed there under the strap's via
+stack shorts the macro's supply pins.
+
 Power grid and IR drop
 ----------------------
 
@@ -380,10 +384,14 @@ is pessimistic. The limit is the block's own share, and the drop of the chip gri
 Clocks
 ------
 
-The ``clk`` tree starts at the north middle pin. The SRAM clock pins hang on the register tree. The tree is bounded in
+The ``clk`` tree starts at the north middle pin. The SRAM clock pins hang on the register tree: they are taken off
+the clock before the tree is built, and each SRAM then gets a clock buffer of its own beside its pins, fed from the
+parent of the nearest ungated leaf buffer, so that it is clocked with the registers around it rather than on a macro
+tree of its own. The tree is bounded in
 skew so that the port registers stay within 30 ps of the mean arrival, because the port budgets are given against that
-mean. The farthest sink is about 340 um from the pin (half the length plus the height), and the insertion delay is held
-under about 250 ps at the slow corner. The ``pclk`` tree is local to the west end.
+mean. The farthest sink is about 340 um from the pin (half the length plus the height), and the insertion delay is to be held
+under about 250 ps at the slow corner. The first routed tree, with LVT buffers and a trunk of 9 to 10 cells including
+the clock gates, reached 308 ps, so this bound is still open. The ``pclk`` tree is local to the west end.
 
 Timing budgets at the slow corner
 ---------------------------------

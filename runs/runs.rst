@@ -3,7 +3,8 @@ Runs
 
 One row for each run that decided something. Setup figures are at the slow corner (SS, 0.63 V, 100 C) with the
 functional SDC, 5% derates, the SRAM derate of 1.4, 25 ps of setup uncertainty and ideal clocks. Placement figures use
-wire estimates from placement. Hold is not judged before the clock tree. Area is standard-cell area without macros
+wire estimates from placement, and routed figures the flow's own extraction with propagated clocks. Hold is not judged
+before the clock tree. Area is standard-cell area without macros
 (15,730 um2 of macros come on top).
 
 ===== ========= ========== ========= ============ ========== ====== ======== ===== ========= ======================================
@@ -13,6 +14,7 @@ run   commit    stage      WNS (ps)  TNS (ps)     hold (ps)  ovfl   DRC      cel
 2     d8fd7b3   placement  -62.9     -17,442.7    not run    n/a    n/a      --    --        `First placement`_
 3     (a)       placement  -82.3     -14,689.1    not run    n/a    n/a      --    --        `First placement`_
 4     ebb6451   placement  +18.2     0.0          not run    n/a    n/a      95.5k 16,478    `First placement`_
+5     27be8e0   routed     +7.7      0.0          +6.2 (FF)  0      0        117k  18,681    `First route`_
 ===== ========= ========== ========= ============ ========== ====== ======== ===== ========= ======================================
 
 Cells after placement count taps, tie cells and repair buffers; a dash marks a figure that was not kept.
@@ -22,3 +24,4 @@ slack is the synthesis tool's own layout estimate, and its area is the cell area
 
 .. _First synthesis and TSI_DEPTH: first_synthesis.rst
 .. _First placement: first_placement.rst
+.. _First route: first_route.rst
