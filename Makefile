@@ -4,7 +4,7 @@ PLATFORM_DIR := $(BUILD)/platform
 SYNTH_DIR := $(BUILD)/synth
 PNR_DIR := $(BUILD)/nts
 export BUILD THREADS PLATFORM_DIR SYNTH_DIR PNR_DIR
-TSI_DEPTH ?= 20
+TSI_DEPTH ?= 18
 SYNTH_SDC := $(firstword $(wildcard constraints/nts_func.sdc) $(SYNTH_DIR)/clock.sdc)
 export TSI_DEPTH SYNTH_SDC
 

@@ -1,5 +1,5 @@
 module nts #(
-  parameter int TSI_DEPTH = 20
+  parameter int TSI_DEPTH = 18
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -2,7 +2,7 @@ package nts_model_pkg;
 
   localparam int PORTS = 16;
   localparam int QUEUE_DEPTH = 8;
-  localparam int TSI_DEPTH = 20;
+  localparam int TSI_DEPTH = 18;
   localparam int SYNC_DELAY = 20;
   localparam int CREDIT_MAX = 8;
   localparam int WAITING = -1;
