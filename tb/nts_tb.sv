@@ -229,8 +229,8 @@ module nts_tb;
       fail({"stimulus reaches a state that the specification leaves open: ", model.unspecified_note});
       model.unspecified_used = 0;
     end
-    if (scan_out !== '0)
-      fail($sformatf("scan_out is %h, the RTL ties it low", scan_out));
+    // scan_out is not checked: the RTL ties it low, but after scan stitching the chains
+    // drive it, and its value outside the shift mode is left open by the specification.
     for (int p = 0; p < PORTS; p++) begin
       word_t expected;
       word_t seen;
