@@ -30,13 +30,20 @@ foreach inst [$block getInsts] {
 }
 
 # outline
-# Both sides are multiples of 2.16 um, which is eight rows and 45 M4 tracks, so that
-# macros flush with either long edge keep their pins on the M4 tracks.
-set utilization 0.56
-set grid 2.16
+# Fixed at RTL freeze (TSI_DEPTH 18; specification, section RTL freeze). The rule that
+# fixed it: a 4:1 core whose sides are multiples of 2.16 um, which
+# is eight rows and 45 M4 tracks, so that macros flush with either long edge keep their
+# pins on the M4 tracks; the smallest such core at or under 56% starting utilization of
+# the synthesized design with every flop counted as its scan twin (54.6%). The next
+# smaller step, 466.56 by 116.64 um at 56.7%, had 13 times the global-route congestion
+# and left 51 router violations in the channel west of the centre column.
+set core_width 475.20
+set core_height 118.80
 set margin 2.16
-set core_height [expr {round(sqrt(($cell_area + $macro_area) / $utilization / 4.0) / $grid) * $grid}]
-set core_width [expr {4.0 * $core_height}]
+set rule_height [expr {ceil(sqrt(($cell_area + $macro_area) / 0.56 / 4.0) / 2.16 - 1e-9) * 2.16}]
+if {abs($rule_height - $core_height) > 1e-6} {
+  puts [format "floorplan: note: the freeze rule would give a core %.2f um high today; the frozen outline stays" $rule_height]
+}
 set core_llx $margin
 set core_lly $margin
 set core_urx [expr {$margin + $core_width}]
@@ -87,6 +94,13 @@ set strap_first [expr {$core_llx + 0.6}]
 set strap_reach [expr {0.544 / 2.0 + 0.2}]
 set strap_shift [expr {round($strap_pitch / 2.0 / $site_width) * $site_width}]
 
+# M5 tracks, as the track step made them
+set m5_grid [$block findTrackGrid [[$db getTech] findLayer M5]]
+set m5_tracks [$m5_grid getGridX]
+set m5_track_first [expr {[lindex $m5_tracks 0] / double($dbu)}]
+set m5_track_pitch [expr {([lindex $m5_tracks 1] - [lindex $m5_tracks 0]) / double($dbu)}]
+set m5_track_clearance 0.016
+
 for {set port 0} {$port < 16} {incr port} {
   if {$port < 12} {
     set north [expr {$port < 6}]
@@ -136,6 +150,17 @@ for {set port 0} {$port < 16} {incr port} {
   set strap_phase [expr {fmod($pin_edge - $strap_first, $strap_pitch)}]
   if {min($strap_phase, $strap_pitch - $strap_phase) < $strap_reach} {
     set queue_x [expr {$queue_x + $inward * $strap_shift}]
+  }
+  # The router reaches the M4 pins from M5 as well. An M5 track just inside the pin
+  # edge puts its V4 against the ends of the SRAM's M4 supply pins, 48 nm inside the
+  # edge: at a depth of 18 one such track, 2 nm inside, left 511 spacing violations on
+  # two SRAMs. The macro moves into its channel until the nearest M5 track inside the
+  # edge is at least 16 nm in.
+  set pin_edge [expr {$inward < 0 ? $queue_x : $queue_x + $queue_width}]
+  set offset [expr {-$inward * ($m5_track_first - $pin_edge)}]
+  set inside [expr {$offset - $m5_track_pitch * floor($offset / $m5_track_pitch)}]
+  if {$inside < $m5_track_clearance} {
+    set queue_x [expr {$queue_x + $inward * (round(($m5_track_clearance - $inside) * $dbu) + 1) / double($dbu)}]
   }
   if {$hi <= $centre} {
     set placement [list $slot $lo MY $queue $queue_x R0]
