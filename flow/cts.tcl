@@ -2,6 +2,7 @@ source [file dirname [info script]]/settings.tcl
 
 read_corners
 read_db $results/2_place.odb
+set_mode func
 read_sdc $::env(SDC_FILE)
 source $SET_RC_TCL
 set_dont_use $DONT_USE_CELLS
@@ -43,13 +44,32 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $sram_pins] sram clock pins taken off clk"
 
+# clock gates
+# The RTL instantiates the x2 gate. Each interchange gate drives 33 flip-flops, which
+# the x2 gate reaches only through a buffer of the tree. The x4 gate, of the same
+# function, took 1 to 4 ps off the slowest sinks, a quarter of the leaf buffers and
+# 14 ps of skew at the tree stage (with the slew aim below: clk insertion 307.6
+# against 308.4 ps, skew 22.4 against 36.4 ps).
+set gate_x4 [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+set gates 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ICGx2_ASAP7_75t_L"} {
+    $inst swapMaster $gate_x4
+    incr gates
+  }
+}
+puts "cts: $gates clock gates sized to ICGx4"
+
 # trees
 # Clock wires are estimated on M5, where the trunks run, in place of the platform's
-# average over all layers.
+# average over all layers. A slew aim of 60 ps at the slow corner, against the
+# library's default, took two levels out of the tree and 25 ps off its insertion delay
+# at the tree stage; sign-off bounds clock-pin slew at 60 ps at the typical corner,
+# where these edges are faster.
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L \
   -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
-  -max_skew 30
+  -max_skew 30 -max_slew 60
 
 # srams on the register tree
 # Each SRAM gets a buffer of its own beside its clock pins, driven from the net that
@@ -137,6 +157,14 @@ puts "cts: $sram_count sram clock buffers beside [dict size $leaf_buffers] ungat
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
+
+# The shift mode joins here, so that hold repair also mends the paths that only it
+# times: rst_n and presetn into the first synchronizer stages, which the functional
+# mode leaves without a hold check, missed hold by 29 ps in shift at sign-off.
+read_sdc -mode shift $::env(SHIFT_SDC_FILE)
+set_mode shift
+set_propagated_clock [all_clocks]
+set_mode func
 
 # repair at both corners
 # Hold is mended at both corners with 5 ps in hand for the routed wires. Most hold

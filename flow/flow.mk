@@ -1,7 +1,8 @@
 NETLIST ?= $(SYNTH_DIR)/nts.v
 SDC_FILE ?= constraints/nts_func.sdc
+SHIFT_SDC_FILE ?= constraints/nts_shift.sdc
 OPENROAD ?= openroad
-export NETLIST SDC_FILE
+export NETLIST SDC_FILE SHIFT_SDC_FILE
 
 PNR_LOGS = $(PNR_DIR)/logs
 FLOW_COMMON = flow/settings.tcl $(PLATFORM_DIR)/platform.tcl $(SDC_FILE)
@@ -43,7 +44,7 @@ route: $(PNR_DIR)/5_route.odb
 
 finish: $(PNR_DIR)/6_final.v gds
 
-$(PNR_DIR)/3_cts.odb $(PNR_DIR)/3_cts.def &: flow/cts.tcl $(FLOW_COMMON) $(PNR_DIR)/2_place.odb
+$(PNR_DIR)/3_cts.odb $(PNR_DIR)/3_cts.def &: flow/cts.tcl $(FLOW_COMMON) $(SHIFT_SDC_FILE) $(PNR_DIR)/2_place.odb
 	$(call run_stage,flow/cts.tcl,3_cts)
 
 $(PNR_DIR)/4_groute.odb $(PNR_DIR)/4_groute.def &: flow/global_route.tcl $(FLOW_COMMON) $(PNR_DIR)/3_cts.odb
