@@ -106,13 +106,14 @@ output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
-# Crossings. Entries whose modes leave out func come first in their mode.
-[[crossing]]
-scheme = "other"
-modes = ["shift"]
-from = ["rst_n", "presetn"]
-reason = "test_mode bypasses both reset synchronizers, and the tester drives the resets in step with the shift clocks"
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "APB addresses are byte addresses of 32-bit registers, so the two low bits are ignored, as the port list says"
 
+# Crossings. Entries whose modes leave out func come first in their mode.
+# The shift mode has no entry: sign-off does not search it for crossings, since it only
+# shifts the scan chains, and an entry for it matches nothing.
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
