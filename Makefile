@@ -31,6 +31,19 @@ $(SYNTH_DIR)/clock.sdc:
 bench:
 	signoff run signoff/nts.toml --only lock,design,bench --out $(BUILD)/signoff/bench
 
+# The whole sign-off: every stage from the committed files to GDS, the ECO stage included,
+# the hand-off views, the sign-off command on all its checks, and the project's own
+# scripts. Every part runs even when an earlier one fails, and any failure fails the target.
+SIGNOFF_JOBS ?= 4
+
+signoff: finish views
+	@status=0; \
+	signoff run signoff/nts.toml -j $(SIGNOFF_JOBS) || status=1; \
+	for check in scan-shift xcheck check-layout; do \
+	  $(MAKE) --no-print-directory $$check || { echo "make signoff: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
 early: $(PNR_DIR)/2_place.def
 	signoff run signoff/nts.toml --early $(PNR_DIR)/2_place.def
 
