@@ -144,3 +144,8 @@ reason = "request address, write flag and data, loaded before the request rises 
 scheme = "qualified"
 from = ["u_apb.u_register_file.response_*"]
 reason = "response data and error, loaded before the acknowledge rises and read in pclk only after the synchronized acknowledge"
+
+# Power is taken from the workload test with pclk at its signed-off 10 ns; the bench's
+# other runs load their tables at 1.2 ns to stay short.
+[power]
+workload = "test=workload,seed=1 +pclk_period_ns=10"

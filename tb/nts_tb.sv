@@ -1683,10 +1683,15 @@ module nts_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     random_state = 32'h9e3779b9 ^ seed;
-    if (test_name == "regs" || test_name == "reset_switch" || test_name == "reset_apb")
-      pclk_period_ns = 10.0;
-    else
-      pclk_period_ns = 1.2;
+    // The APB tests run pclk at its specified 10 ns. The others load their tables at
+    // 1.2 ns to keep the runs short, unless +pclk_period_ns gives the period (the power
+    // workload runs at 10 ns, as sign-off times pclk).
+    if (!$value$plusargs("pclk_period_ns=%f", pclk_period_ns)) begin
+      if (test_name == "regs" || test_name == "reset_switch" || test_name == "reset_apb")
+        pclk_period_ns = 10.0;
+      else
+        pclk_period_ns = 1.2;
+    end
     if (!$value$plusargs("watchdog_us=%f", watchdog_us))
       watchdog_us = 400.0;
     clear_bench();
