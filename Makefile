@@ -1,5 +1,5 @@
 BUILD ?= build
-THREADS ?= 4
+THREADS ?= 8
 PLATFORM_DIR := $(BUILD)/platform
 SYNTH_DIR := $(BUILD)/synth
 PNR_DIR := $(BUILD)/nts

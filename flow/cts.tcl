@@ -18,6 +18,22 @@ foreach port {scan_en test_mode} {
   insert_buffer -net [[[$block findBTerm $port] getNet] getName] -buffer_cell BUFx2_ASAP7_75t_L \
     -buffer_name ${port}_port_buffer -net_name ${port}_port
 }
+
+# reset delay
+# In the shift mode the tester drives rst_n and presetn with the scan ports' budget, so
+# their paths into the first synchronizer stages have a hold check there, against the
+# whole tree's latency. Hold repair with the shift mode loaded mended the slow corner,
+# and sign-off still read -1.5 ps at TT and -7.0 ps at FF on rst_n. Four fixed buffers
+# on each reset input give about 40 ps at FF; the functional mode bounds these paths
+# only by a 714 ps crossing bound.
+foreach port {rst_n presetn} {
+  for {set i 0} {$i < 4} {incr i} {
+    set net [[[$block findBTerm $port] getNet] getName]
+    set buffer [insert_buffer -net $net -buffer_cell BUFx2_ASAP7_75t_L \
+      -buffer_name ${port}_delay_$i -net_name ${port}_delay_$i]
+    set_dont_touch [get_cells ${port}_delay_$i]
+  }
+}
 detailed_placement
 
 set clock_net [[$block findBTerm clk] getNet]
@@ -161,7 +177,10 @@ estimate_parasitics -placement
 # The shift mode joins here, so that hold repair also mends the paths that only it
 # times: rst_n and presetn into the first synchronizer stages, which the functional
 # mode leaves without a hold check, missed hold by 29 ps in shift at sign-off.
+# A mode is timed only through scenes of its own, one for each corner.
 read_sdc -mode shift $::env(SHIFT_SDC_FILE)
+define_scene shift_slow -mode shift -liberty $::SLOW_LIB_FILES
+define_scene shift_fast -mode shift -liberty $::FAST_LIB_FILES
 set_mode shift
 set_propagated_clock [all_clocks]
 set_mode func
@@ -184,7 +203,7 @@ report_worst_slack -max > $report
 report_tns >> $report
 report_worst_slack -min >> $report
 report_tns -min >> $report
-foreach corner {slow fast} {
+foreach corner {slow fast shift_slow shift_fast} {
   report_checks -path_delay min -scenes $corner -group_path_count 1 -format slack_only >> $report
 }
 report_clock_latency >> $report

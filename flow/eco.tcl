@@ -24,10 +24,11 @@ set hold_target 3
 set setup_slack [worst_slack -max]
 set hold_slack [worst_slack -min]
 puts [format "eco: routed setup slack %.2f ps, hold slack %.2f ps" $setup_slack $hold_slack]
-if {$setup_slack >= 0 && $hold_slack >= $hold_target} {
-  puts "eco: nothing to repair"
-  exit
-}
+
+# Slew is repaired with 40% of each limit in hand. On the scan-enable net of the
+# depth-18 layout, sign-off's extraction read 403 ps of slew at a buffer 80 um from
+# its driver where this one read 244 ps (1.65 times), against a limit of 320 ps.
+set slew_margin 40
 
 # cells before the patch
 set before {}
@@ -38,6 +39,7 @@ foreach inst [$block getInsts] {
 # patch
 remove_fillers
 global_route -start_incremental
+repair_design -slew_margin $slew_margin
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_target
 
