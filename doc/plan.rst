@@ -334,7 +334,7 @@ core at 56% utilization     28,730 / 0.56             51,304
 =========================== ========================= ===============
 
 A 4:1 core of 51,304 um2 is 453 by 113 um. The first floorplan rounds this up to about 455 by 114 um (55.4%). The
-outline is fixed at RTL freeze from the synthesized and scanned area.
+outline is fixed at RTL freeze from the synthesized and scanned area: 475.20 by 118.80 um (section RTL freeze).
 
 ============ ======================================================================================
 edge         pins
@@ -390,8 +390,19 @@ parent of the nearest ungated leaf buffer, so that it is clocked with the regist
 tree of its own. The tree is bounded in
 skew so that the port registers stay within 30 ps of the mean arrival, because the port budgets are given against that
 mean. The farthest sink is about 340 um from the pin (half the length plus the height), and the insertion delay is to be held
-under about 250 ps at the slow corner. The first routed tree, with LVT buffers and a trunk of 9 to 10 cells including
-the clock gates, reached 308 ps, so this bound is still open. The ``pclk`` tree is local to the west end.
+under about 250 ps at the slow corner. That bound is missed, and stays open with its best figure, 302.7 ps (run 8),
+after three attempts:
+
+1. Clock wires estimated on M5 in place of the platform's average, BUFx12f to BUFx24 buffers and the SRAM clock pins
+   on the register tree (run 5): 308.3 ps routed.
+2. Fewer, wider leaf clusters (40 sinks, 60 um) or 100 um between buffers: both made the tree deeper, 349.6 and
+   342.9 ps at the tree stage against 332.9 ps.
+3. The x4 clock gate in place of the x2 (the interchange gates each drive 33 flip-flops) and a slew aim of 60 ps at
+   the slow corner: 5 to 7 levels in place of 8 to 10, 307.6 ps at the tree stage and 302.7 ps routed (run 8).
+
+The cause: about 24,000 sinks spread over 475 um need five to seven buffer levels and a clock gate, at about 30 ps a
+stage at the slow corner, and the latest sinks are the SRAM clock pins behind their own buffers. The mean register
+arrival is 282 ps. The tree keeps LVT buffers, as the Vt plan gives them. The ``pclk`` tree is local to the west end.
 
 Timing budgets at the slow corner
 ---------------------------------
@@ -425,18 +436,18 @@ Sizing parameter
 ----------------
 
 ``TSI_DEPTH`` sets the interchange depth. It limits the hold time, never the throughput, and each entry adds 16 x 33
-flip-flops with their share of the read multiplexers. Its value was chosen at the first synthesis to come nearest
-the planned 85,000 cells. Each entry adds about 930 cells, so the top of the accepted range came nearest, and the
-first runs record keeps the counts. Later RTL changes (the decoded row entries and the extra queue pointers) raised the
-count to about 86,000 at the same depth.
+flip-flops with their share of the read multiplexers, about 930 cells. At the first synthesis the top of the accepted
+range came nearest the planned 85,000 cells, so 20 was chosen. Later RTL changes (the decoded row entries and the
+extra queue pointers) raised the count to 86,213 at 20, and at RTL freeze the planned 18 came nearest: 85,033 cells.
 
 ============================ =================
 item                         value
 ============================ =================
 planned                      18
 accepted                     4 to 20
-chosen at first synthesis    20
-cells at the chosen value    80,728 (78,867 at 18)
+chosen at first synthesis    20 (80,728 cells; 78,867 at 18)
+cells at 20 before freeze    86,213
+chosen at RTL freeze         18 (85,033 cells)
 ============================ =================
 
 Verification
@@ -497,5 +508,24 @@ nominated entry use the values at the start of the cycle.
 RTL freeze
 ----------
 
-The outline is fixed at RTL freeze from the synthesized and scanned area, at 56% starting utilization and 4:1. Freeze
-has not been declared yet.
+RTL freeze is declared at commit caa9c5e. From then on coverage runs in CI, and every RTL change needs a reason from a
+report, a review or a failing test.
+
+============================== =====================================================================================
+item                           at freeze
+============================== =====================================================================================
+RTL                            ``rtl/`` as at commit caa9c5e
+``TSI_DEPTH``                  18, as planned (RTL default, ``make`` default and the reference model)
+synthesized cells              85,033, 24,113 of them registers (synthesis report; sign-off counts 85,001)
+cell area with scan            15,112 um2, every flip-flop counted as its scan twin; macros 15,730 um2
+outline                        4:1; core 475.20 by 118.80 um (56,453.8 um2); die 479.52 by 123.12 um
+``die_area_um2``               59,038.5
+starting utilization           54.6%
+============================== =====================================================================================
+
+The rule that fixed the outline: a 4:1 core whose sides are multiples of 2.16 um (eight rows and 45 M4 tracks, so
+that macros flush with either long edge keep their pins on the M4 tracks), the smallest such core at or under 56%
+starting utilization of the synthesized and scanned design. The next smaller step, 466.56 by 116.64 um at 56.7%, was
+tried at depth 18 (runs 7a and 7b): global routing ended with 13 times the overflow of the larger core, concentrated in the
+channel west of the centre column, and detailed routing left 51 violations there. The floorplan now states the outline
+as fixed numbers, and prints the starting utilization that the design gives.

@@ -15,13 +15,22 @@ run   commit    stage      WNS (ps)  TNS (ps)     hold (ps)  ovfl   DRC      cel
 3     (a)       placement  -82.3     -14,689.1    not run    n/a    n/a      --    --        `First placement`_
 4     ebb6451   placement  +18.2     0.0          not run    n/a    n/a      95.5k 16,478    `First placement`_
 5     27be8e0   routed     +7.7      0.0          +6.2 (FF)  0      0        117k  18,681    `First route`_
+6     8cf1449   sign-off   +16.5     0.0          -29.5 (b)  0      0        117k  18,681    `Whole sign-off and RTL freeze`_
+7a    (c)       routed     n/a       n/a          n/a        0      637      --    --        `Whole sign-off and RTL freeze`_
+7b    (c)       routed     n/a       n/a          n/a        0      51       --    --        `Whole sign-off and RTL freeze`_
+7     c087a05   sign-off   +15.4     0.0          -33.4 (b)  0      0        117k  17,969    `Whole sign-off and RTL freeze`_
+8     5dbed32   sign-off   +16.1     0.0          +5.3       0      0        116k  18,014    `Whole sign-off and RTL freeze`_
 ===== ========= ========== ========= ============ ========== ====== ======== ===== ========= ======================================
 
 Cells after placement count taps, tie cells and repair buffers; a dash marks a figure that was not kept.
 (a) is a working tree between d8fd7b3 and 08dae31 that held the credit counter and row decode changes but not yet
-the queue pointers. The synthesis
+the queue pointers. (b) is hold in the shift mode at SS; the functional mode met hold. (c) is a working tree at
+``TSI_DEPTH`` 18 between 8cf1449 and caa9c5e, on a core of 466.56 by 116.64 um, where global routing took the reserve of 9,409 and 9,550 gcell
+edges (against 724 on the larger core) with no overflow. Sign-off rows give the sign-off command's own
+extraction and timing at every corner and mode; their cell count is the layout's. The synthesis
 slack is the synthesis tool's own layout estimate, and its area is the cell area less the macros.
 
 .. _First synthesis and TSI_DEPTH: first_synthesis.rst
 .. _First placement: first_placement.rst
 .. _First route: first_route.rst
+.. _Whole sign-off and RTL freeze: freeze.rst
