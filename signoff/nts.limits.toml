@@ -77,3 +77,8 @@ max = 6
 [[goal]]
 figure = "bench_port_words_per_cycle"
 min = 1.0
+
+# outline at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 59040
