@@ -10,9 +10,14 @@ MEMORY_MODELS := sim/models/fakeram_256x64.sv sim/models/fakeregfile_128x64.sv
 .PHONY: scan-shift xcheck check-layout
 
 # The layout can be rerun while a check reads it, so every check works on copies.
-$(CHECKS_INPUT)/%: $(PNR_DIR)/%
+# The copies are taken afresh on every run and never remake the layout, because a build
+# copied with new file dates would otherwise start the layout stages again. make finish
+# brings the layout up to date first, as make signoff does.
+$(CHECKS_INPUT)/%: FORCE
 	mkdir -p $(CHECKS_INPUT)
-	cp -p $< $@
+	cp -p $(PNR_DIR)/$* $@
+
+FORCE:
 
 scan-shift: $(CHECKS_INPUT)/6_final.v $(CHECKS_INPUT)/scan_chains.txt
 	python3 scripts/scan_shift.py --netlist $(CHECKS_INPUT)/6_final.v --chains $(CHECKS_INPUT)/scan_chains.txt \
@@ -27,7 +32,7 @@ xcheck: $(CHECKS_INPUT)/6_final.v
 
 LAYOUT_LOG = $(CHECKS_DIR)/layout/check_layout.log
 
-check-layout: $(CHECKS_INPUT)/6_final.odb $(CHECKS_INPUT)/6_final.spef $(CHECKS_INPUT)/6_final.gds $(PLATFORM_DIR)/platform.tcl
+check-layout: $(CHECKS_INPUT)/6_final.odb $(CHECKS_INPUT)/6_final.spef $(CHECKS_INPUT)/6_final.gds
 	@mkdir -p $(CHECKS_DIR)/layout; status=0; \
 	PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DB=$(CHECKS_INPUT)/6_final.odb CHECK_SPEF=$(CHECKS_INPUT)/6_final.spef \
 	  SDC_FILE=constraints/nts_func.sdc SIGNOFF_MODE=func SIGNOFF_ROLE=slow \
