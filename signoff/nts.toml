@@ -149,3 +149,26 @@ reason = "response data and error, loaded before the acknowledge rises and read 
 # other runs load their tables at 1.2 ns to stay short.
 [power]
 workload = "test=workload,seed=1 +pclk_period_ns=10"
+
+# Faults for the project's own checks. Each is planted in the sign-off's copy of the build, and
+# names the files it damages in needs so that they are copied past the size limit.
+[[fault]]
+name = "open_scan_link"
+build = "python3 tests/faults/open_scan_link.py build/nts/6_final.v build/nts/scan_chains.txt"
+needs = ["build/nts/6_final.v", "build/nts/scan_chains.txt"]
+command = "make scan-shift"
+says = "SCAN-SHIFT FAIL: chains [7] do not shift"
+
+[[fault]]
+name = "unknown_credit_valid"
+build = "python3 tests/faults/unknown_credit_valid.py build/nts/6_final.v"
+needs = ["build/nts/6_final.v"]
+command = "make xcheck"
+says = "netlist: unknown tx_credit[5] valid"
+
+[[fault]]
+name = "m8_shape"
+build = "python3 tests/faults/m8_shape.py build/nts/6_final.gds"
+needs = ["build/nts/6_final.gds", "build/nts/6_final.odb", "build/nts/6_final.spef"]
+command = "make check-layout"
+says = "CHECK-GDS FAIL: 1 shapes on M8"
