@@ -2,12 +2,17 @@ Luing-NTS integration notes
 ===========================
 
 Luing-NTS is one hardened block, ``nts``, placed eight times on the die in the channels between the rows of processor
-clusters. Its long edges face the cluster rows. It uses M1 to M7 only, and it draws no shape on M8, M9, V7 or V8.
+clusters. Its long edges face the cluster rows. The block is 479.52 by 123.12 um with a core of 475.20 by 118.80 um. It
+uses M1 to M7 only, and it draws no shape on M8, M9, V7 or V8.
+
+The figures in these notes come from the whole sign-off of run 8 (commit 5dbed32) unless another source is named. Each
+is marked with its run, so that the next signed-off run replaces it.
 
 Pins
 ----
 
-Signal pins are on M5 on the long edges and on M4 on the short ones.
+Signal pins are on M5 on the long edges and on M4 on the short ones. On the short edges they lie only in the band
+between the north and south macro rows.
 
 ============ ======================================================================================
 edge         pins
@@ -19,32 +24,83 @@ west         link 12 (upper), link 13 (lower), ``apb_*``, ``pclk``, ``presetn``,
 east         link 14 (upper), link 15 (lower), scan chains 8 to 15
 ============ ======================================================================================
 
-The switch clock enters at the north middle pin and the ``pclk`` tree stays at the west end. The chip supplies ``clk``
-at 1.4 GHz and ``pclk`` at 100 MHz, asynchronous to each other, and both at 10 ns in scan shift. The block generates and
-divides no clock.
+The table below gives every pin with its layer and position. It is generated from the LEF abstract of the hand-off
+views.
 
-Power
------
+.. include:: pins.rst
 
-The chip grid feeds VDD and VSS on M7 along both long edges, where the block's M7 straps end in pins. The block's own
-static drop is held to 3% of the supply at an estimated 180 mW, of which 80 mW is in the macros. The drop of the chip
-grid up to these pins adds to it and must be budgeted at the chip level.
+Clocks
+------
+
+The chip supplies ``clk`` at 1.4 GHz and ``pclk`` at 100 MHz, asynchronous to each other, and runs both at 10 ns in
+scan shift. The block generates and divides no clock. ``clk`` enters at the north middle pin and its tree spans the
+block. The ``pclk`` tree stays at the west end.
+
+The chip's clock tree must balance against the insertion delays below. They are the arrivals at the clock pins of the
+registers (24,027 in ``clk`` and 86 in ``pclk``), counted from the block's clock pin with propagated clocks, sign-off's
+own extraction and no OCV derate. The functional and the shift mode gave the same figures.
+
+====== ============== ================ =============== ================
+corner ``clk`` mean   ``clk`` range    ``pclk`` mean   ``pclk`` range
+====== ============== ================ =============== ================
+SS     273.1 ps       263.9 to 288.2   135.9 ps        133.8 to 138.2
+TT     206.6 ps       198.8 to 218.6   99.3 ps         96.6 to 101.8
+FF     169.4 ps       161.5 to 182.4   78.9 ps         76.0 to 82.4
+====== ============== ================ =============== ================
+
+Every port budget counts from the mean arrival at the port registers, and sign-off takes the register nearest that mean
+as the reference. The specification holds the port registers within 30 ps of the mean. In run 8 the farthest of the
+1,268 ``clk`` port registers was 11.2 ps off at SS, 11.1 ps at TT and 12.0 ps at FF, and no ``pclk`` port register was
+more than 2.9 ps off.
+
+The SRAM clock pins are not in the table. The latest of them is 302.7 ps at SS (``make check-layout`` on the layout of
+run 8, with the flow's own extraction), which is still open against the specification's bound of about 250 ps.
 
 Port timing
 -----------
 
-Every budget is the delay outside the block, given against the mean clock arrival at the port registers, which stay
-within 30 ps of that mean. Every rx input goes straight into a flip-flop and every tx output comes straight from one.
+Every budget is the delay outside the block, given against the mean clock arrival at the port registers. Every rx input
+goes straight into a flip-flop and every tx output comes straight from one. Sign-off drives every input with
+``BUFx2_ASAP7_75t_L`` and loads every output with 10 fF. Hold is signed off with a minimum delay of 0 outside every
+port, against the same mean. The narrowest hold margin of run 8 was 5.3 ps at FF, from ``apb_pwdata[0]``.
 
-================================== =========== ====================
-ports                              clock       budget
-================================== =========== ====================
-``cluster00_*`` to ``cluster11_*`` ``clk``     250 ps
-``link12_*`` to ``link15_*``       ``clk``     320 ps
-``step_sync``                      ``clk``     320 ps
-``apb_*``                          ``pclk``    4 ns
-``rst_n``, ``presetn``             async       synchronized inside
-================================== =========== ====================
+================================== =========== ===================================== =================================
+ports                              clock       ``func``                              ``shift``
+================================== =========== ===================================== =================================
+``cluster00_*`` to ``cluster11_*`` ``clk``     250 ps                                250 ps
+``link12_*`` to ``link15_*``       ``clk``     320 ps                                320 ps
+``step_sync``                      ``clk``     320 ps                                320 ps
+``apb_*``                          ``pclk``    4 ns                                  4 ns
+``scan_in``, ``scan_out`` 0 to 14  ``clk``     71.4 ps (a tenth of the period)       1 ns
+``scan_in``, ``scan_out`` 15       ``pclk``    1 ns                                  1 ns
+``rst_n``, ``presetn``             none        at most 714 ps to the synchronizer,   1 ns, synchronizers bypassed
+                                               no hold check
+``scan_en``, ``test_mode``         static      0                                     1
+================================== =========== ===================================== =================================
+
+APB arcs
+~~~~~~~~
+
+``apb_pready`` and ``apb_pslverr`` are not registered. An access phase that must end at once (no setup phase seen after
+reset, or a switch reset in progress) raises both in its own cycle, so both outputs have combinational arcs from
+``apb_psel`` and ``apb_penable``. Sign-off reports the worst start point of each output, and at every corner and in
+both modes that was ``apb_penable``. Both inputs have the same budget, so the arcs from ``apb_psel`` are no slower than
+the ones below.
+
+====== ========================= ========================== ============================ ======================
+corner ``apb_penable`` to        ``apb_penable`` to         left of the 10 ns period     slack at 4 ns outside
+       ``apb_pready``            ``apb_pslverr``                                         on each side
+====== ========================= ========================== ============================ ======================
+SS     172.1 ps                  173.4 ps                   9.83 ns (98.3%)              1.80 ns
+TT     120.5 ps                  121.7 ps                   9.88 ns (98.8%)              1.85 ns
+FF     91.4 ps                   92.3 ps                    9.91 ns (99.1%)              1.88 ns
+====== ========================= ========================== ============================ ======================
+
+The delays are pin to pin in run 8, with sign-off's 5% late derate, the ``BUFx2_ASAP7_75t_L`` driver and 10 fF. The
+share left is the period less the slower arc. The chip's APB fabric must fit its path to ``apb_psel`` and
+``apb_penable`` and its path back from ``apb_pready`` and ``apb_pslverr`` into that share together, with its own clock
+uncertainty (sign-off took 25 ps). The constraints give each side 4 ns. With no delay outside, the arcs meet hold by
+121 ps at SS, 81 ps at TT and 58 ps at FF.
 
 Links and credits
 -----------------
@@ -56,30 +112,111 @@ direction the neighbour returns one credit on ``rx_credit`` for each flit that l
 ignored and sets CREDIT_ERR, and a flit for a full queue is dropped and sets DROP_ERR. Both mark a neighbour that broke
 the rule.
 
-All switches and clusters on connected links share one ``rst_n`` window. Their resets overlap for at least the minimum
-length, and no neighbour sends packets until every end of the link accepts words again. The minimum length and the
-block's first edge of acceptance are given in the interface specification, section Resets and acceptance edges. A reset
-of one switch alone is allowed only with its links quiet and its neighbours' credit state for it reset in the same
-window. ``presetn`` may be asserted alone, and the switch keeps forwarding with its last settings.
-
 The delay from a sampled ``step_sync`` to slot 0 of the step is given in the interface specification, section Static
 traffic.
+
+Resets
+------
+
+All switches and clusters on connected links share one ``rst_n`` window. Their resets overlap for at least the minimum
+length, and no neighbour sends packets until every end of the link accepts words again. A reset of one switch alone is
+allowed only with its links quiet and its neighbours' credit state for it reset in the same window. ``presetn`` may be
+asserted alone, and the switch keeps forwarding with its last settings.
+
+The interface specification (Luing-NTS ports and registers), section Resets and acceptance edges, gives the rule. Each
+reset must stay low for at least 8 rising edges of ``pclk`` and 16 rising edges of ``clk``. With ``test_mode`` at 0, let
+a be the first ``clk`` edge at which ``rst_n`` is sampled low and r the first at which it is sampled high again. The tx
+registers send idle words and no tx credit from edge a+6 to edge r+5. Rx words, rx credits and ``step_sync`` sampled
+from a+1 to r+5 have no effect, and those sampled at r+6 and later are accepted. The same section gives the edges of
+the APB side for both resets.
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop on one of 16 chains, stitched by location after global placement. ASAP7 scan
+flip-flops have only an inverted output, so every stage of a chain inverts. The lengths below come from the chain
+listing of the build that run 8 signed off, which the flow writes as ``build/nts/scan_chains.txt`` with the chain,
+position, clock and instance of every flip-flop.
+
+============ ========== ================================= ===================================
+chains       clock      flip-flops in each                ``scan_in`` and ``scan_out`` pins
+============ ========== ================================= ===================================
+0 to 7       ``clk``    1,602 (chains 0 and 5: 1,601)     west edge
+8 to 14      ``clk``    1,602 (chain 10: 1,601)           east edge
+15           ``pclk``   86                                east edge
+============ ========== ================================= ===================================
+
+The chains hold 24,113 flip-flops. Both shift clocks run at 10 ns.
+
+============= ============ ===========
+pin           ``func``     ``shift``
+============= ============ ===========
+``scan_en``   0            1
+``test_mode`` 0            1
+============= ============ ===========
+
+In shift every clock gate passes the clock through its test enable, and the reset synchronizers are bypassed, so the
+tester drives ``rst_n`` and ``presetn`` in step with the shift clocks within the 1 ns budget. Only the functional and
+the shift mode are signed off. Capture, with ``scan_en`` at 0 and ``test_mode`` at 1, has not been timed.
+
+Power and IR drop
+-----------------
+
+The chip grid feeds VDD and VSS on M7 along both long edges. Every M7 strap of the block is a pin, with pin shapes at
+its north and south ends and along its length (222 shapes for VDD and 225 for VSS). The supply is 0.7 V.
+
+Sign-off read 337.8 mW at the typical corner in run 8, 265.1 mW of it in the macros. The figure is computed in the
+``func`` mode from the activity of one workload run of the testbench (``test=workload``, seed 1, ``pclk`` at 10 ns,
+29.9 us), annotated on every one of 452,587 pins. The activity comes from a simulation without cell delays, so glitch
+power is left out. Each SRAM's power is that of its typical-only Liberty view, to which sign-off adds the
+specification's 3 mW for each 256x64 slot SRAM and 2 mW for each 128x64 queue SRAM. The SRAM figures, and so the total,
+are estimates. Sign-off computes no power at SS or FF.
+
+============================ ============ ==============================================================
+part                         run 8 (mW)   made of
+============================ ============ ==============================================================
+standard cells               72.7         clock 21.5, sequential 37.1, combinational 14.2
+16 slot SRAMs (estimate)     110.4        62.4 from the Liberty view, 48.0 added (3 mW each)
+16 queue SRAMs (estimate)    154.7        122.7 from the Liberty view, 32.0 added (2 mW each)
+total (estimate)             337.8
+============================ ============ ==============================================================
+
+The static IR analysis takes the power of every instance from that computation, which gives 6.90 mW for each slot SRAM,
+9.67 mW for each queue SRAM and the cells' power as above. It feeds each net at its M7 pins as an ideal supply. Its
+drop is therefore an estimate as well.
+
+====== ================ ========= ==================================================== =========================
+net    drop (run 8)     of 0.7 V  worst at                                             left for the chip grid
+====== ================ ========= ==================================================== =========================
+VDD    13.4 mV          1.91%     queue SRAM of link 14, north-east (442.0, 104.3 um)  7.6 mV (1.09%)
+VSS    10.6 mV          1.52%     queue SRAM of link 15, south-east (442.0, 18.7 um)   10.4 mV (1.48%)
+====== ================ ========= ==================================================== =========================
+
+The specification limits the drop to 3% of the supply, 21 mV on each net. The last column is the drop that the chip
+grid may add up to the block's M7 pins before that 3% is spent.
 
 Hand-off views
 --------------
 
-``make views`` builds the views from the routed database.
+``make views`` builds every view from the routed database into ``build/nts/views``. Each file is also a make target of
+its own. The LEF abstract and the two Liberty models will be committed in ``views/``, so that the block can be placed
+and timed without a build. Until then they come from ``make views`` only.
 
-================================= ==========================================================
-view                              contents
-================================= ==========================================================
-GDS                               the block's layout merged with the cells and macros
-LEF abstract                      outline, pins and obstructions on the seven-layer stack
-Liberty                           timing model at each corner (SS for setup, SS and FF for hold)
-netlist                           Verilog of the routed design, scan included
-SPEF                              extracted parasitics
-SDC                               constraints of the ``func`` and ``shift`` modes
-================================= ==========================================================
+============ ====================================== ==================================================================
+view         file                                   contents
+============ ====================================== ==================================================================
+GDS          ``nts.gds``                            the layout merged with the kit's cell layouts
+LEF abstract ``nts.lef``                            outline and pins, with every layer that the block uses (M1 to M7)
+                                                    blocked over the whole outline
+Liberty      ``nts_slow.lib``, ``nts_fast.lib``     timing model at SS and at FF, with the ``func`` constraints
+netlist      ``nts.v``                              Verilog of the routed design, scan included
+SPEF         ``nts.spef``                           parasitics from the flow's own extraction
+SDC          ``nts.sdc``, ``sdc/*.sdc``             the constraints as the slow model was built with them, and the
+                                                    ``func``, ``shift`` and shared files without the driving cell
+============ ====================================== ==================================================================
 
-Both SRAM models are typical-only. The macros are derated late by 40% at the slow corner, and every figure that rests on
-these models, in the Liberty views as elsewhere, is an estimate.
+No wire of the chip can cross the block, because the abstract blocks every layer up to M7. The kit has no layout of
+either SRAM, so both stay empty cells in the GDS and stand only as their LEF pins. The Liberty
+models are timed without the input driving cell, and no typical-corner model is written. Both SRAM models are
+typical-only, and the macros are derated late by 40% at the slow corner and by 10% at the fast one, so every figure
+that rests on them, in the Liberty views as elsewhere, is an estimate. Sign-off does not read the views.
