@@ -317,6 +317,66 @@ gate passes the clock through its test enable, which is ``scan_en``.
 
 Clock gates enable the interchange words, the queue pointers, the slot entry registers and the APB registers.
 
+Seven-layer platform
+--------------------
+
+The kit's ASAP7 platform (OpenROAD-flow-scripts, ``$FLOW_HOME/platforms/asap7``) has nine metal layers and a pad
+layer. ``make platform`` runs ``scripts/derive_platform.tcl``, which writes a seven-layer copy of every kit file that
+names a layer into ``build/platform`` and leaves the kit untouched. It removes the layers V7, M8, V8, M9, V9 and Pad by
+name, and GDS layers 75, 80, 85, 90 and 95 (V7 to V9) by number.
+
+========================== ================================== ==========================================================
+derived file               kit file                           removed
+========================== ================================== ==========================================================
+``asap7_tech_1x_7m.lef``   ``lef/asap7_tech_1x_201209.lef``   the LAYER blocks of the removed layers, and every VIA,
+                                                              VIARULE or other top-level block whose body names one
+                                                              (VIA78, VIA89, VIA9Pad, M8_M7, M9_M8, Pad_M9)
+``rc.tcl``                 ``setRC.tcl``                      the ``set_layer_rc`` and ``set_wire_rc`` lines that name a
+                                                              removed layer (the V7 and V8 via resistances)
+``tracks.tcl``             ``openRoad/make_tracks.tcl``       the tracks of M8, M9 and Pad
+``asap7_7m.lyp``           ``KLayout/asap7.lyp``              the layer properties of GDS layers 75, 80, 85, 90 and 95
+``asap7_7m.lyt``           ``KLayout/asap7.lyt``              the removed layers' entries in the LEF/DEF layer map and
+                                                              their connection and symbol lines
+``asap7_7m.map``           ``KLayout/asap7.lyt``              the DEF-to-GDS map, written from the kept entries only
+========================== ================================== ==========================================================
+
+Every other block and line of the LEF, the RC and track files and the layer properties is copied as it is. The derived
+KLayout technology is the kit's under a new name, with the kept layer map, the derived LEF and the derived layer
+properties. The cell and SRAM LEFs, the cell GDS, the NLDM Liberty at SS and FF and the kit's DRC deck
+(``drc/asap7.lydrc``) are used as the kit ships them, and only packed Liberty files are unpacked into
+``build/platform/lib``. The Liberty list puts LVT ahead of SLVT and the SRAM views last. The list of barred cells adds
+to the kit's every flip-flop and latch that has no scan twin, that is every one but ``DFFHQN*``, ``SDF*`` and ``ICG*``.
+Routing is limited to M2 to M7.
+
+The script stops when a kept layer names a removed one or a block has no END. Before it writes ``platform.mk`` and
+``platform.tcl``, which are the make targets, it reads its six derived files again and fails when any line outside a
+comment names a removed layer, by name or, in the KLayout files, by GDS number. A platform that was written
+therefore names none.
+
+The kit's DRC deck runs unchanged, and its rules on V7 and above find no shapes to check. In run 8 sign-off ran its
+258 rules on 125 of the die's 624 windows, and did not judge 214,033 markers in 14 rules that stock blocks break too.
+The kit has no LVS deck. In run 8 sign-off's LVS check traced the GDS's metal and vias to the cells' pins and
+extracted no devices.
+
+A reader confirms the derived files with the script's own check, which ignores comments, or with a plain search that
+must print nothing:
+
+.. code-block:: sh
+
+   tclsh scripts/derive_platform.tcl -check build/platform/asap7_tech_1x_7m.lef build/platform/rc.tcl \
+       build/platform/tracks.tcl build/platform/asap7_7m.lyp build/platform/asap7_7m.lyt build/platform/asap7_7m.map
+   grep -nwE 'M8|M9|V7|V8' build/platform/*.lef build/platform/*.tcl build/platform/*.mk build/platform/asap7_7m.*
+
+The GDS is confirmed with ``scripts/check_gds_layers.py``, which ``make check-layout`` runs. It takes the layer numbers
+from the kit's own layer properties, which still name M8 to V8, counts the shapes on each layer over every cell, and
+fails on any shape on M8, M9, V7 or V8, or when M1 to M7 are not all drawn, because then the numbers do not fit the
+file:
+
+.. code-block:: sh
+
+   python3 scripts/check_gds_layers.py build/nts/6_final.gds \
+       --layer-properties $FLOW_HOME/platforms/asap7/KLayout/asap7.lyp
+
 Floorplan
 ---------
 
@@ -373,13 +433,25 @@ adds vertical straps and M6 horizontal ones, M1 and M2 carry the cell rails, and
 power stripes of both nets together use at most 25% of the tracks of each layer above M3, which gives each net 12.5% of
 M5 and of M7. No shape is drawn on M8, M9, V7 or V8.
 
-The power estimate is 180 mW, of which 80 mW is in the macros (3 mW for each slot SRAM and 2 mW for each queue SRAM), so
-each net carries about 257 mA at 0.7 V. The current crosses at most 57 um, half the height, to the nearer feed. With the
-kit's sheet resistance of about 0.46 ohm per square on M5 and 0.40 on M7, 12.5% of each in parallel is about 1.7 ohm per
-square. For a current spread evenly over the core and fed at both long edges, the largest drop is the current times the
-sheet resistance times the height over eight times the width, 0.257 A x 1.7 x 114 / (8 x 455), or about 14 mV. The limit
-is 3% of 0.7 V, 21 mV, which leaves about 7 mV for vias and rails. The macros stand next to the feed, so the even spread
-is pessimistic. The limit is the block's own share, and the drop of the chip grid up to the block's M7 pins adds to it.
+The grid was sized on a planning estimate of 180 mW, of which 80 mW is in the macros (3 mW for each slot SRAM and 2 mW
+for each queue SRAM), so each net carries about 257 mA at 0.7 V. The current crosses at most 57 um, half the height, to
+the nearer feed. With the kit's sheet resistance of about 0.46 ohm per square on M5 and 0.40 on M7, 12.5% of each in
+parallel is about 1.7 ohm per square. For a current spread evenly over the core and fed at both long edges, the largest
+drop is the current times the sheet resistance times the height over eight times the width, 0.257 A x 1.7 x 114 /
+(8 x 455), or about 14 mV. The limit is 3% of 0.7 V, 21 mV, which leaves about 7 mV for vias and rails. The macros
+stand next to the feed, so the even spread is pessimistic.
+
+Sign-off read 337.8 mW at the typical corner in run 8, 265.1 mW of it in the macros. The cells' 72.7 mW come from the
+activity of the workload run of the testbench in the ``func`` mode, taken without cell delays, so glitch power is left
+out. Each SRAM's power is that of its typical-only Liberty view, and sign-off adds to it the 3 mW and 2 mW above, which
+gives 6.90 mW for each slot SRAM and 9.67 mW for each queue SRAM. The SRAM figures and the total are therefore
+estimates. The static IR analysis takes every instance's power from that computation and feeds each net at its M7 pins
+as an ideal supply. In run 8 it gave 1.91% (13.4 mV) on VDD, worst at the queue SRAM of link 14, and 1.52% (10.6 mV) on
+VSS, worst at the queue SRAM of link 15. Both drops rest on the SRAM estimates.
+
+Sign-off checks the limit with ideal supplies at the block's M7 pins, so the drop of the chip grid up to those pins adds
+to the block's own. The integration notes (Luing-NTS integration notes, section Power and IR drop) give what is left of
+the 3% for the chip grid.
 
 Clocks
 ------
