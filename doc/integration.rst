@@ -40,13 +40,13 @@ The chip's clock tree must balance against the insertion delays below. They are 
 registers (24,027 in ``clk`` and 86 in ``pclk``), counted from the block's clock pin with propagated clocks, sign-off's
 own extraction and no OCV derate. The functional and the shift mode gave the same figures.
 
-====== ============== ================ =============== ================
-corner ``clk`` mean   ``clk`` range    ``pclk`` mean   ``pclk`` range
-====== ============== ================ =============== ================
-SS     273.1 ps       263.9 to 288.2   135.9 ps        133.8 to 138.2
-TT     206.6 ps       198.8 to 218.6   99.3 ps         96.6 to 101.8
-FF     169.4 ps       161.5 to 182.4   78.9 ps         76.0 to 82.4
-====== ============== ================ =============== ================
+====== ================== ================== =================== ===================
+corner ``clk`` mean (ps)  ``clk`` range (ps) ``pclk`` mean (ps)  ``pclk`` range (ps)
+====== ================== ================== =================== ===================
+SS     273.1              263.9 to 288.2     135.9               133.8 to 138.2
+TT     206.6              198.8 to 218.6     99.3                96.6 to 101.8
+FF     169.4              161.5 to 182.4     78.9                76.0 to 82.4
+====== ================== ================== =================== ===================
 
 Every port budget counts from the mean arrival at the port registers, and sign-off takes the register nearest that mean
 as the reference. The specification holds the port registers within 30 ps of the mean. In run 8 the farthest of the
@@ -61,8 +61,8 @@ Port timing
 
 Every budget is the delay outside the block, given against the mean clock arrival at the port registers. Every rx input
 goes straight into a flip-flop and every tx output comes straight from one. Sign-off drives every input with
-``BUFx2_ASAP7_75t_L`` and loads every output with 10 fF. Hold is signed off with a minimum delay of 0 outside every
-port, against the same mean. The narrowest hold margin of run 8 was 5.3 ps at FF, from ``apb_pwdata[0]``.
+``BUFx2_ASAP7_75t_L`` and loads every output with 10 fF. Hold is signed off with a minimum delay of 0 outside every port
+that has a budget, against the same mean. The narrowest hold margin of run 8 was 5.3 ps at FF, from ``apb_pwdata[0]``.
 
 ================================== =========== ===================================== =================================
 ports                              clock       ``func``                              ``shift``
@@ -73,8 +73,8 @@ ports                              clock       ``func``                         
 ``apb_*``                          ``pclk``    4 ns                                  4 ns
 ``scan_in``, ``scan_out`` 0 to 14  ``clk``     71.4 ps (a tenth of the period)       1 ns
 ``scan_in``, ``scan_out`` 15       ``pclk``    1 ns                                  1 ns
-``rst_n``, ``presetn``             none        at most 714 ps to the synchronizer,   1 ns, synchronizers bypassed
-                                               no hold check
+``rst_n``, ``presetn``             own domain  asynchronous, at most 714 ps to the   1 ns, synchronizers bypassed
+                                               synchronizer, no hold check
 ``scan_en``, ``test_mode``         static      0                                     1
 ================================== =========== ===================================== =================================
 
@@ -99,8 +99,8 @@ FF     91.4 ps                   92.3 ps                    9.91 ns (99.1%)     
 The delays are pin to pin in run 8, with sign-off's 5% late derate, the ``BUFx2_ASAP7_75t_L`` driver and 10 fF. The
 share left is the period less the slower arc. The chip's APB fabric must fit its path to ``apb_psel`` and
 ``apb_penable`` and its path back from ``apb_pready`` and ``apb_pslverr`` into that share together, with its own clock
-uncertainty (sign-off took 25 ps). The constraints give each side 4 ns. With no delay outside, the arcs meet hold by
-121 ps at SS, 81 ps at TT and 58 ps at FF.
+uncertainty (sign-off took 25 ps). The constraints give each side 4 ns. With no delay outside, the arcs meet hold by at
+least 121 ps at SS, 81 ps at TT and 58 ps at FF.
 
 Links and credits
 -----------------
@@ -216,7 +216,7 @@ SDC          ``nts.sdc``, ``sdc/*.sdc``             the constraints as the slow 
 ============ ====================================== ==================================================================
 
 No wire of the chip can cross the block, because the abstract blocks every layer up to M7. The kit has no layout of
-either SRAM, so both stay empty cells in the GDS and stand only as their LEF pins. The Liberty
-models are timed without the input driving cell, and no typical-corner model is written. Both SRAM models are
-typical-only, and the macros are derated late by 40% at the slow corner and by 10% at the fast one, so every figure
-that rests on them, in the Liberty views as elsewhere, is an estimate. Sign-off does not read the views.
+either SRAM, so both stay empty cells in the GDS and stand only as their LEF pins. The Liberty models are timed without
+the input driving cell, and no typical-corner model is written. Both SRAM models are typical-only, and the macros are
+derated late by 40% at the slow corner and by 10% at the fast one, so every figure that rests on them, in the Liberty
+views as elsewhere, is an estimate. Sign-off does not read the views.
