@@ -2,7 +2,11 @@ package nts_model_pkg;
 
   localparam int PORTS = 16;
   localparam int QUEUE_DEPTH = 8;
+`ifdef NTS_TSI_DEPTH
+  localparam int TSI_DEPTH = `NTS_TSI_DEPTH;
+`else
   localparam int TSI_DEPTH = 18;
+`endif
   localparam int SYNC_DELAY = 20;
   localparam int CREDIT_MAX = 8;
   localparam int WAITING = -1;

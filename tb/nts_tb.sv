@@ -34,7 +34,13 @@ module nts_tb;
   wire [33:0] tx_word [PORTS];
   wire [4:0] tx_credit [PORTS];
 
+  // The depth is set only when the compile line gives it, because sign-off also builds this
+  // bench on netlists, which have no parameter.
+`ifdef NTS_TSI_DEPTH
+  nts #(.TSI_DEPTH(`NTS_TSI_DEPTH)) dut (
+`else
   nts dut (
+`endif
     .clk(clk),
     .rst_n(rst_n),
     .step_sync(step_sync),
@@ -933,12 +939,16 @@ module nts_tb;
   // test=full_static
   task automatic test_full_static();
     real least;
+    int length;
+    // Entry s % TSI_DEPTH holds the word of slot s, which stays right across the step boundary only
+    // when the step is a multiple of the depth (36 slots at depths 4 and 18, 40 at 20).
+    length = TSI_DEPTH * ((36 + TSI_DEPTH - 1) / TSI_DEPTH);
     first_reset();
-    schedule_full_static(36);
-    run_schedule(36);
-    next_cycle(36 * 2 + SYNC_DELAY);
+    schedule_full_static(length);
+    run_schedule(length);
+    next_cycle(length * 2 + SYNC_DELAY);
     start_measure();
-    next_cycle(36 * 8);
+    next_cycle(length * 8);
     measuring = 0;
     least = 1000.0;
     for (int p = 0; p < PORTS; p++) begin
@@ -951,7 +961,7 @@ module nts_tb;
       if (rate_out < least)
         least = rate_out;
     end
-    stop_schedule(36);
+    stop_schedule(length);
     if (least < 1.0)
       fail($sformatf("a port carries only %0.3f static words per cycle", least));
     figure("port_words_per_cycle", least);
@@ -1194,6 +1204,28 @@ module nts_tb;
     next_cycle(8);
     settle_apb();
     start_schedule(16);
+    next_cycle(16 * 4);
+    stop_schedule(16);
+    drain(600);
+
+    // indexes at the ends of the interchange
+    // Entry 0 is read after writes to index 16 and to TSI_DEPTH, which would land in it if the
+    // index were cut to four bits, or at depth 4 to two.
+    clear_schedule();
+    for (int o = 0; o < PORTS; o++) begin
+      schedule[o][1] = slot_entry(1, o, 0, 0, 0);
+      schedule[o][2] = slot_entry(1, (o + 1) % PORTS, TSI_DEPTH - 1, 0, 0);
+      schedule[o][3] = slot_entry(1, (o + 2) % PORTS, TSI_DEPTH, 0, 0);
+      schedule[o][4] = slot_entry(1, (o + 3) % PORTS, 30, 0, 0);
+      schedule[o][5] = slot_entry(1, (o + 4) % PORTS, 16, 0, 0);
+      schedule[o][6] = slot_entry(1, (o + 5) % PORTS, TSI_DEPTH, 1, 31);
+      schedule[o][8] = slot_entry(0, 0, 0, 1, 0);
+      schedule[o][9] = slot_entry(0, 0, 0, 1, TSI_DEPTH - 1);
+      schedule[o][10] = slot_entry(0, 0, 0, 1, TSI_DEPTH);
+      schedule[o][11] = slot_entry(0, 0, 0, 1, 30);
+      schedule[o][12] = slot_entry(0, 0, 0, 1, 16);
+    end
+    run_schedule(16);
     next_cycle(16 * 4);
     stop_schedule(16);
     drain(600);
