@@ -146,6 +146,8 @@ module nts_tb;
   int credit_return_pct;
   int sync_period;
   int sync_countdown;
+  int sync_gaps [$];
+  longint syncs_sent;
   bit sync_force;
   word_t force_word [PORTS];
   bit force_word_valid [PORTS];
@@ -412,11 +414,12 @@ module nts_tb;
     end else if (sync_period > 0) begin
       if (sync_countdown == 0) begin
         step_sync = 1;
-        sync_countdown = sync_period - 1;
+        sync_countdown = ((sync_gaps.size() > 0) ? sync_gaps.pop_front() : sync_period) - 1;
       end else begin
         sync_countdown--;
       end
     end
+    syncs_sent += step_sync;
   endfunction
 
   function automatic void neighbours_reset();
@@ -432,6 +435,7 @@ module nts_tb;
       force_credit[p] = '0;
     end
     sync_period = 0;
+    sync_gaps.delete();
     traffic_off();
   endfunction
 
@@ -875,6 +879,15 @@ module nts_tb;
           schedule[o][s] = slot_entry(0, 0, 0, 1, TSI_DEPTH + 2);
   endfunction
 
+  // every table word of every output holds at least one busy slot, so a word that is never loaded shows
+  function automatic void schedule_full_step();
+    schedule_random(1024, 1);
+    for (int o = 0; o < PORTS; o++)
+      for (int w = 0; w < 256; w++)
+        if ({schedule[o][4 * w + 3], schedule[o][4 * w + 2], schedule[o][4 * w + 1], schedule[o][4 * w]} == '0)
+          schedule[o][4 * w + random_range(3)] = slot_entry(0, 0, 0, 1, random_range(30, TSI_DEPTH));
+  endfunction
+
   task automatic run_schedule(int length);
     load_tables((length + 3) / 4);
     start_schedule(length);
@@ -1228,6 +1241,92 @@ module nts_tb;
     run_schedule(16);
     next_cycle(16 * 4);
     stop_schedule(16);
+    drain(600);
+  endtask
+
+  task automatic expect_register(logic [11:0] address, logic [31:0] value);
+    apb_read(address);
+    if (apb_error === 1'b0 && apb_rdata !== value)
+      fail($sformatf("register %h reads %h, the sync rules give %h", address, apb_rdata, value));
+  endtask
+
+  task automatic wait_syncs(longint count);
+    while (syncs_sent < count)
+      next_cycle();
+  endtask
+
+  // test=full_step
+  task automatic test_full_step();
+    first_reset();
+    credits_at_once();
+    schedule_full_step();
+    load_tables(256);
+
+    // edges from each sync to the next, two steps to a case
+    sync_gaps = {1024, 1024,
+                 1024 + 1, 1024,
+                 1024 + 300, 1024,
+                 1024 - 1, 1024,
+                 1024 - 600, 1024,
+                 1024 + 5, 1024};
+    start_schedule(1024);
+    wait_pref_known();
+    prime_arbiters();
+    traffic_uniform(0, 15, 16'hffff);
+    load_pct = 40;
+    missing_static_pct = 5;
+
+    // The status is read 200 edges after a sync, clear of the few edges in which a status bit
+    // and a read may pass each other.
+    // three on time
+    wait_syncs(3);
+    next_cycle(200);
+    expect_register(ADDR_STATUS, 0);
+    expect_register(ADDR_STEP_COUNT, 3);
+
+    // late by one edge, one waiting slot
+    wait_syncs(5);
+    next_cycle(200);
+    expect_register(ADDR_STATUS, 1);
+    apb_write(ADDR_STATUS, 1);
+    expect_register(ADDR_STATUS, 0);
+
+    // late by 300 edges
+    wait_syncs(7);
+    next_cycle(200);
+    expect_register(ADDR_STATUS, 1);
+    apb_write(ADDR_STATUS, 1);
+    expect_register(ADDR_STATUS, 0);
+
+    // early by one edge, slot 1023 is not run
+    wait_syncs(9);
+    next_cycle(200);
+    expect_register(ADDR_STATUS, 2);
+    apb_write(ADDR_STATUS, 2);
+    expect_register(ADDR_STATUS, 0);
+
+    // early in the middle of the step, then late, both bits held
+    wait_syncs(11);
+    next_cycle(200);
+    expect_register(ADDR_STATUS, 2);
+    expect_register(ADDR_STEP_COUNT, 11);
+    wait_syncs(13);
+    next_cycle(200);
+    expect_register(ADDR_STATUS, 3);
+    apb_write(ADDR_STATUS, 3);
+    expect_register(ADDR_STATUS, 0);
+
+    // on time again, then the last step runs out into waiting
+    wait_syncs(14);
+    next_cycle(200);
+    expect_register(ADDR_STATUS, 0);
+    traffic_off();
+    sync_period = 0;
+    next_cycle(1024 + SYNC_DELAY + 8);
+    expect_register(ADDR_STATUS, 1);
+    expect_register(ADDR_STEP_COUNT, 14);
+    apb_write(ADDR_CTRL, 0);
+    apb_write(ADDR_STATUS, 3);
     drain(600);
   endtask
 
@@ -1656,6 +1755,7 @@ module nts_tb;
     credit_return_pct = 50;
     sync_period = 0;
     sync_countdown = 0;
+    syncs_sent = 0;
     sync_force = 0;
     for (int p = 0; p < PORTS; p++) begin
       packets_on[p] = 0;
@@ -1751,6 +1851,7 @@ module nts_tb;
       "regs": test_regs();
       "reset_switch": test_reset_switch();
       "reset_apb": test_reset_apb();
+      "full_step": test_full_step();
       default: fail({"unknown test ", test_name});
     endcase
     next_cycle(10);
