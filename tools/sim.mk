@@ -44,3 +44,41 @@ sim-verilator: $(SIM_BUILD)/verilator/nts_tb
 	  $(sim_verdict); \
 	done; \
 	exit $$failed
+
+# every run of design.json's bench list and test=full_step, at each depth
+BENCH_DEPTHS ?= 4 18 20
+DEPTH_BUILD := $(SIM_BUILD)/depth
+DEPTH_EXTRA_RUNS := +test=full_step +seed=1
+
+.PHONY: bench-depth
+
+bench-depth: $(SIM_BUILD)/files.f
+	@mkdir -p $(DEPTH_BUILD); \
+	python3 -c 'import json, sys; runs = json.load(open("design.json"))["bench"]["plusargs"]; runs or sys.exit("design.json lists no bench run"); print("\n".join(runs))' \
+	  > $(DEPTH_BUILD)/runs.txt || { echo "bench-depth: no run list from design.json"; exit 1; }; \
+	echo '$(DEPTH_EXTRA_RUNS)' >> $(DEPTH_BUILD)/runs.txt; \
+	summary=$(DEPTH_BUILD)/summary.txt; : > $$summary; \
+	passed=0; failed=0; \
+	for depth in $(BENCH_DEPTHS); do \
+	  mkdir -p $(DEPTH_BUILD)/$$depth; \
+	  printf '\nTSI_DEPTH %s\n%-26s %-8s %8s  %s\n' $$depth run verdict seconds figures | tee -a $$summary; \
+	  while read -r args; do \
+	    name=$$(echo $$args | sed 's/^+//; s/ +/,/g'); \
+	    log=$(DEPTH_BUILD)/$$depth/$$name.log; \
+	    start=$$(date +%s.%N); \
+	    poppy sim -f $< -D NTS_TSI_DEPTH=$$depth --top nts_tb --timescale 1ns/1ps --seed $(SIM_SEED) \
+	      --threads $(THREADS) --build-threads $(THREADS) $$args +period_ns=$(SIM_PERIOD_NS) < /dev/null > $$log 2>&1; \
+	    status=$$?; \
+	    seconds=$$(echo "$$start $$(date +%s.%N)" | awk '{printf "%.1f", $$2 - $$1}'); \
+	    if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH ERROR\|BENCH FAIL' $$log; then \
+	      verdict=pass; passed=$$((passed + 1)); \
+	    else \
+	      verdict=FAIL; failed=$$((failed + 1)); \
+	    fi; \
+	    figures=$$(grep '^FIGURE' $$log | awk '{printf "%s %s  ", $$2, $$3}'); \
+	    printf '%-26s %-8s %8s  %s\n' $$name $$verdict $$seconds "$$figures" | tee -a $$summary; \
+	    [ $$verdict = pass ] || echo "  see $$log" | tee -a $$summary; \
+	  done < $(DEPTH_BUILD)/runs.txt; \
+	done; \
+	echo "bench-depth: $$passed passed, $$failed failed" | tee -a $$summary; \
+	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
