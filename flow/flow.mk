@@ -11,7 +11,7 @@ FLOW_COMMON = flow/settings.tcl $(PLATFORM_DIR)/platform.tcl $(SDC_FILE)
 run_stage = mkdir -p $(PNR_LOGS) && SIGNOFF_MODE=func SIGNOFF_ROLE=slow $(PNR) $(1) > $(PNR_LOGS)/$(2).log 2>&1 \
 	|| { tail -n 30 $(PNR_LOGS)/$(2).log; exit 1; }
 
-.PHONY: check-floorplan picture gds
+.PHONY: check-floorplan picture gds committed-views
 
 floorplan: $(PNR_DIR)/1_3_pdn.odb
 
@@ -92,3 +92,12 @@ $(PNR_DIR)/6_final.gds: scripts/gds.py $(PNR_DIR)/6_final.def $(PLATFORM_DIR)/pl
 	mkdir -p $(PNR_LOGS) && klayout -zz -r scripts/gds.py -rd platform=$(PLATFORM_DIR) \
 		-rd def_file=$(PNR_DIR)/6_final.def -rd out=$@ > $(PNR_LOGS)/gds.log 2>&1 || { tail -n 30 $(PNR_LOGS)/gds.log; exit 1; }
 	tail -n 3 $(PNR_LOGS)/gds.log
+
+# committed copies of the abstract and the timing views
+COMMITTED_VIEWS = views/nts.lef views/nts_slow.lib views/nts_fast.lib
+
+committed-views: $(COMMITTED_VIEWS)
+
+$(COMMITTED_VIEWS): views/%: $(VIEWS_DIR)/%
+	mkdir -p views && cp $< $@
+

@@ -18,6 +18,19 @@ model = ["sim/models/fakeram_256x64.sv"]
 name = "fakeregfile_128x64"
 model = ["sim/models/fakeregfile_128x64.sv"]
 
+# Committed hand-off views, remade by make views and copied by make committed-views.
+[[rebuilt]]
+committed = "views/nts.lef"
+built = "build/nts/views/nts.lef"
+
+[[rebuilt]]
+committed = "views/nts_slow.lib"
+built = "build/nts/views/nts_slow.lib"
+
+[[rebuilt]]
+committed = "views/nts_fast.lib"
+built = "build/nts/views/nts_fast.lib"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/nts_func.sdc"]
