@@ -11,7 +11,7 @@ FLOW_COMMON = flow/settings.tcl $(PLATFORM_DIR)/platform.tcl $(SDC_FILE)
 run_stage = mkdir -p $(PNR_LOGS) && SIGNOFF_MODE=func SIGNOFF_ROLE=slow $(PNR) $(1) > $(PNR_LOGS)/$(2).log 2>&1 \
 	|| { tail -n 30 $(PNR_LOGS)/$(2).log; exit 1; }
 
-.PHONY: check-floorplan picture gds committed-views
+.PHONY: check-floorplan picture gds committed-views read-views pins
 
 floorplan: $(PNR_DIR)/1_3_pdn.odb
 
@@ -101,3 +101,13 @@ committed-views: $(COMMITTED_VIEWS)
 $(COMMITTED_VIEWS): views/%: $(VIEWS_DIR)/%
 	mkdir -p views && cp $< $@
 
+# the views read back as the top reads them, against the flat sign-off of the same layout
+FLAT_TIMING ?= $(BUILD)/signoff/nts/timing/func
+READ_VIEWS_DIR = $(BUILD)/read_views
+CORE_SIZE = 475.20x118.80
+KIT_BUFFERS = $(PLATFORM_DIR)/lib/asap7sc7p5t_INVBUF_LVT
+
+read-views: scripts/read_views.py scripts/lef_abstract.py
+	python3 scripts/read_views.py --lef views/nts.lef --lib slow=views/nts_slow.lib --lib fast=views/nts_fast.lib \
+		--kit-lib slow=$(KIT_BUFFERS)_SS_nldm_220122.lib --kit-lib fast=$(KIT_BUFFERS)_FF_nldm_220122.lib \
+		--flat $(FLAT_TIMING) --core $(CORE_SIZE) --work $(READ_VIEWS_DIR)
