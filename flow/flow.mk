@@ -111,3 +111,9 @@ read-views: scripts/read_views.py scripts/lef_abstract.py
 	python3 scripts/read_views.py --lef views/nts.lef --lib slow=views/nts_slow.lib --lib fast=views/nts_fast.lib \
 		--kit-lib slow=$(KIT_BUFFERS)_SS_nldm_220122.lib --kit-lib fast=$(KIT_BUFFERS)_FF_nldm_220122.lib \
 		--flat $(FLAT_TIMING) --core $(CORE_SIZE) --work $(READ_VIEWS_DIR)
+
+# pin table for the documents, from the committed abstract
+pins: doc/pins.rst
+
+doc/pins.rst: scripts/pin_table.py scripts/lef_abstract.py views/nts.lef
+	python3 scripts/pin_table.py views/nts.lef $@
