@@ -1,0 +1,118 @@
+Hand-off views read back
+========================
+
+The views were built by ``make views`` from the signed-off layout of run 8 (commit 5dbed32), without rerunning any
+layout stage, and read back by ``make read-views`` as the top reads them: the LEF abstract on its own, and each Liberty
+view timed alone in ``sta`` with the port budgets of the integration notes (section Port timing). The flat figures are
+those of run 8's sign-off in the ``func`` mode, read from its timing reports (``make read-views FLAT_TIMING=DIR``, with
+DIR the sign-off's ``timing/func`` folder). The views took 20 s to build at 4 threads, and the read-back 25 s.
+
+Building the views
+------------------
+
+Each corner's Liberty is written in a session of its own (``VIEW_CORNER`` slow, then fast), from copies of the SDC
+files with every ``set_driving_cell`` line taken out. The copies and the written ``nts.sdc`` hold no such line. Both
+clocks carry their insertion in the clock arcs (table below, over the clock's slew index), and the port arcs count from the clock pins: at SS the
+``cluster00_tx_word[33]`` clock-to-output arc starts at 503.7 ps (no clock slew, least load), which holds the
+insertion, and the setup of ``cluster00_rx_word[33]`` is negative (-44.5 ps) because the capture clock arrives late.
+
+======= ======= ========================================== ==========================================
+clock   view    min clock tree path, rise (ps)             max clock tree path, rise (ps)
+======= ======= ========================================== ==========================================
+clk     SS      217.2 to 260.0                             262.4 to 305.6
+pclk    SS      102.0 to 145.9                             112.2 to 156.1
+clk     FF      140.1 to 160.8                             174.6 to 194.5
+pclk    FF      61.8 to 84.2                               70.4 to 93.1
+======= ======= ========================================== ==========================================
+
+Two things in ``flow/views.tcl`` were changed. Blocking every occupied layer had also blocked the four Vt implant layers,
+so the abstract held obstructions outside M1 to M7. Those are now dropped, and only routing layers keep their
+obstructions. The tool's first line, which names its version, is replaced by a fixed line that names ``make views`` and
+``make committed-views``. A second build was byte-identical to the first, and sign-off's ``rebuilt`` check passed on
+the committed copies (3 of 3 items).
+
+================================= ============================================ =========================
+item                              before                                       after
+================================= ============================================ =========================
+obstruction layers                LVTN, LVTP, SLVTN, SLVTP, M1 to M7           M1 to M7
+first line of LEF and Liberty     tool name and version                        fixed, names the targets
+two builds of the views           not compared                                 identical
+================================= ============================================ =========================
+
+Abstract
+--------
+
+Every one of the 1,368 signal pins lies on its planned edge and layer (M5 north and south, M4 west and east). The
+cluster ports lie west to east on six equal segments of the 475.20 um core, ``clk`` is at 239.772 um (the middle is
+239.76 um), and links 12 and 14 lie above links 13 and 15. VDD has 74 and VSS 75 straps on M7 from the south to the north
+edge, with pins on both. The Liberty views have the same pins, with the same directions. The pin table is generated
+from the committed abstract by ``make pins``.
+
+The check was seen to fail once, on a copy of the abstract with ``cluster00_rx_word[0]`` moved to the south edge and
+``step_sync`` put on M8 (not committed). It printed::
+
+   FAIL abstract: pin shapes on M8
+   FAIL abstract: cluster00_rx_word[0] on south, planned north
+   FAIL abstract: step_sync on M8, planned M4
+   READ-VIEWS FAIL: 9 problems
+
+Liberty against flat timing
+---------------------------
+
+The model is timed with the clocks at the block pins, the budgets against those pins, and the sign-off's drive
+(``BUFx2_ASAP7_75t_L`` on every input) and load (10 fF). Sign-off gives the budgets against the mean arrival at the port
+registers, so its slack is shifted by that arrival before the comparison: up for setup at inputs and hold at outputs,
+down for the other two, and not at all for the APB paths that pass straight through. The arrival is sign-off's own
+reference (273.1 ps for ``clk`` and 135.6 ps for ``pclk`` at SS, 169.4 and 77.6 ps at FF), taken 5% late for setup and
+5% early for hold as the SDC derates it. Each group compares the same ports on both sides, because sign-off keeps only
+the worst path of each endpoint.
+
+The tolerance is 10 ps. The model is timed on the flow's SPEF while sign-off extracts afresh, and the reference taken as
+its midpoint derated by 5% is about 2.5 ps off at SS (for ``pclk`` sign-off used 144.8 and 126.4 ps against 142.4 and
+128.8 ps). The arcs from ``apb_psel`` are not the worst into their outputs, so sign-off holds no figure for them, and
+the worst slack into each output serves as a lower bound.
+
+=========================== ========================= ========================= =========================
+paths (ports)               SS setup: model, apart    SS hold: model, apart     FF hold: model, apart
+=========================== ========================= ========================= =========================
+cluster inputs (457, 468)   469.8, +9.1               -216.8, +8.8              -149.3, +3.2
+cluster outputs (468)       -161.4, +7.9              393.7, **+17.6**          226.6, **+10.7**
+link inputs (156)           387.6, +8.9               -201.1, +8.3              -140.1, +3.8
+link outputs (156)          -123.5, **+10.0**         388.4, **+14.4**          223.2, +8.6
+``step_sync``               462.4, +8.4               -184.3, +9.9              -132.9, +4.4
+APB inputs (44)             5894.8, -0.5              -97.8, +4.6               -65.8, +2.7
+APB outputs (32)            5638.7, **+13.6**         278.0, **+14.6**          148.1, +7.2
+psel to pready (bound)      1811.0, +8.1              134.1, +11.6              65.8, +5.7
+psel to pslverr (bound)     1809.8, +8.2              132.9, +11.5              63.8, +5.6
+penable to pready           1808.2, +5.3              132.4, +9.9               64.9, +4.9
+penable to pslverr          1807.0, +5.4              131.3, +9.8               63.0, +4.7
+=========================== ========================= ========================= =========================
+
+Slacks are in ps, and "apart" is the model less the shifted sign-off figure, so a positive value means that the model
+is optimistic. Six groups are more than 10 ps apart (bold), and ``make read-views`` fails on them.
+
+Cause
+-----
+
+The model is optimistic almost everywhere, by about 5% of the delay inside the block. Its delay arcs (clock to output,
+the APB arcs and the clock tree paths) leave out the SDC's 5% OCV derate, while its setup and hold arcs include it. The
+APB arc from ``apb_penable`` to ``apb_pready`` shows it plainly. The flow's own flat timing of the layout gives 172.7 ps
+late and 133.5 ps early from the port, and the model gives 164.8 and 140.5 ps, which are those figures divided by 1.05
+and 0.95. A model written from the same session with the derates taken out had the same delay arcs and clock tree
+paths, while the setup arc of ``cluster00_rx_word[33]`` moved from -44.5 to -63.2 ps.
+
+A chip's own 5% derate on the block instance does not close the gap either. Added to the read-back session, it brought
+the APB arcs within 3 ps and the output hold figures within 6 ps, but it turned the output setup figures 15 to 22 ps
+pessimistic at SS and left the inputs 8 to 9 ps optimistic. The clock part of the clock-to-output arcs therefore seems
+to hold part of the derate already. Until this is settled, the top must take the block's outputs as up to 18 ps
+optimistic in hold and 14 ps in setup at SS. The misses stay open, and the tolerance, which was set before the
+comparison, is not widened.
+
+Not checked
+-----------
+
+- The SDC view holds the ``func`` mode only, although the integration notes (section Hand-off views) list both modes.
+- The netlist, SPEF and GDS views were not read back, and the shift mode and FF setup were not compared.
+- The arcs from ``apb_psel`` are held to a bound only.
+- Sign-off's late and early reference arrival for ``clk`` is estimated from its midpoint, since no ``clk`` port path
+  stands in its reports.
