@@ -19,21 +19,6 @@ foreach port {scan_en test_mode} {
     -buffer_name ${port}_port_buffer -net_name ${port}_port
 }
 
-# reset delay
-# In the shift mode the tester drives rst_n and presetn with the scan ports' budget, so
-# their paths into the first synchronizer stages have a hold check there, against the
-# whole tree's latency. Hold repair with the shift mode loaded mended the slow corner,
-# and sign-off still read -1.5 ps at TT and -7.0 ps at FF on rst_n. Four fixed buffers
-# on each reset input give about 40 ps at FF; the functional mode bounds these paths
-# only by a 714 ps crossing bound.
-foreach port {rst_n presetn} {
-  for {set i 0} {$i < 4} {incr i} {
-    set net [[[$block findBTerm $port] getNet] getName]
-    set buffer [insert_buffer -net $net -buffer_cell BUFx2_ASAP7_75t_L \
-      -buffer_name ${port}_delay_$i -net_name ${port}_delay_$i]
-    set_dont_touch [get_cells ${port}_delay_$i]
-  }
-}
 detailed_placement
 
 set clock_net [[$block findBTerm clk] getNet]
@@ -172,24 +157,30 @@ puts "cts: $sram_count sram clock buffers beside [dict size $leaf_buffers] ungat
 # the mean register arrival as its reference.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-estimate_parasitics -placement
 
 # The shift mode joins here, so that hold repair also mends the paths that only it
 # times: rst_n and presetn into the first synchronizer stages, which the functional
-# mode leaves without a hold check, missed hold by 29 ps in shift at sign-off.
-# A mode is timed only through scenes of its own, one for each corner.
+# mode leaves without a hold check. A mode is timed only through scenes of its own,
+# one for each corner, and a scene defined after the parasitics are estimated gets
+# none, so the estimate comes after the scenes.
 read_sdc -mode shift $::env(SHIFT_SDC_FILE)
 define_scene shift_slow -mode shift -liberty $::SLOW_LIB_FILES
 define_scene shift_fast -mode shift -liberty $::FAST_LIB_FILES
 set_mode shift
 set_propagated_clock [all_clocks]
 set_mode func
+estimate_parasitics -placement
 
 # repair at both corners
 # Hold is mended at both corners with 5 ps in hand for the routed wires. Most hold
 # buffers go to the scan inputs, the rx pins (whose minimum input delay of 0 meets
 # the tree's derated latency) and the SRAM inputs, which need about 55 ps of hold.
+# The timer gives no slew to nets that case analysis holds constant, which hides the
+# scan-enable and test-mode trees from the repair. Sign-off times their slew, so the
+# case analysis is lifted while the electrical limits are repaired.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup
 repair_timing -hold -hold_margin 5
 detailed_placement

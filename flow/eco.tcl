@@ -14,21 +14,33 @@ save_stage 6_final
 set rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 extract_parasitics -ext_model_file $rules
 write_spef $results/5_route.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $results/5_route.spef
+
+# shift mode
+# The shift mode is repaired here too, for its hold at rst_n and presetn. Its scenes
+# are defined before the parasitics are read, because a scene gets only the
+# parasitics that are read after it exists.
+read_sdc -mode shift $::env(SHIFT_SDC_FILE)
+define_scene shift_slow -mode shift -liberty $::SLOW_LIB_FILES
+define_scene shift_fast -mode shift -liberty $::FAST_LIB_FILES
+set_mode shift
+set_propagated_clock [all_clocks]
+set_mode func
+foreach scene {slow fast shift_slow shift_fast} {
+  read_spef -corner $scene $results/5_route.spef
 }
 
-# Hold is patched below 3 ps as well, because sign-off extracts afresh and can read
-# hold a few ps lower than this extraction.
+# Hold is patched below 3 ps as well. Over the 20 worst hold endpoints of the
+# depth-18 layout at the fast corner, sign-off read up to 1.3 ps less than this
+# extraction and timer.
 set hold_target 3
 set setup_slack [worst_slack -max]
 set hold_slack [worst_slack -min]
 puts [format "eco: routed setup slack %.2f ps, hold slack %.2f ps" $setup_slack $hold_slack]
 
-# Slew is repaired with 40% of each limit in hand. On the scan-enable net of the
-# depth-18 layout, sign-off's extraction read 403 ps of slew at a buffer 80 um from
-# its driver where this one read 244 ps (1.65 times), against a limit of 320 ps.
-set slew_margin 40
+# Slew is repaired with 20% of each limit in hand. Over every pin at 100 ps or more on
+# the same layout, sign-off's slew was at most 1.17 times this one's once case
+# analysis no longer hid the scan-enable tree.
+set slew_margin 20
 
 # cells before the patch
 set before {}
@@ -39,7 +51,9 @@ foreach inst [$block getInsts] {
 # patch
 remove_fillers
 global_route -start_incremental
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin $slew_margin
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_target
 

@@ -35,10 +35,13 @@ proc read_corners {} {
 }
 
 # A stage after the clock tree reads the SDC with the tree built, so that the port
-# budgets count from the mean arrival at the registers.
+# budgets count from the mean arrival at the registers. Its constraints go in a mode
+# named func, because the first mode that is named takes the place of the default one
+# and drops its constraints.
 proc load_built_stage {odb} {
   read_corners
   read_db $odb
+  set_mode func
   set ::clock_tree_built 1
   read_sdc $::env(SDC_FILE)
   source $::SET_RC_TCL
