@@ -31,6 +31,7 @@ xcheck: $(CHECKS_INPUT)/6_final.v
 	  --rtl-simulator "$(SIM_RTL)" --gate-simulator "$(SIM_GATES)"
 
 LAYOUT_LOG = $(CHECKS_DIR)/layout/check_layout.log
+PORT_HOLD_LOG = $(CHECKS_DIR)/layout/check_port_hold.log
 
 check-layout: $(CHECKS_INPUT)/6_final.odb $(CHECKS_INPUT)/6_final.spef $(CHECKS_INPUT)/6_final.gds
 	@mkdir -p $(CHECKS_DIR)/layout; status=0; \
@@ -42,5 +43,11 @@ check-layout: $(CHECKS_INPUT)/6_final.odb $(CHECKS_INPUT)/6_final.spef $(CHECKS_
 	  echo "CHECK-LAYOUT FAIL: the script stopped early (see $(LAYOUT_LOG))"; status=1; \
 	fi; \
 	grep -q '^CHECK-LAYOUT PASS' $(LAYOUT_LOG) || status=1; \
+	PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DB=$(CHECKS_INPUT)/6_final.odb CHECK_SPEF=$(CHECKS_INPUT)/6_final.spef \
+	  SDC_FILE=constraints/nts_func.sdc SIGNOFF_MODE=func SIGNOFF_ROLE=fast \
+	  $(PNR) scripts/check_port_hold.tcl > $(PORT_HOLD_LOG) 2>&1 || status=1; \
+	grep -E '^(clk|pclk) port hold|^FAIL' $(PORT_HOLD_LOG); \
+	grep '^CHECK-PORT-HOLD' $(PORT_HOLD_LOG) || { echo "CHECK-PORT-HOLD FAIL: the script stopped early (see $(PORT_HOLD_LOG))"; status=1; }; \
+	grep -q '^CHECK-PORT-HOLD PASS' $(PORT_HOLD_LOG) || status=1; \
 	$(PYTHON_EXE) scripts/check_gds_layers.py $(CHECKS_INPUT)/6_final.gds --layer-properties $(KIT_LAYERS) || status=1; \
 	exit $$status

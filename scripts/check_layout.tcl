@@ -114,8 +114,10 @@ foreach {clock inputs outputs} $port_groups {
 }
 
 # clock insertion delay at the slow corner
-# The tree is measured without the 5% late derate, which is an analysis margin and not
-# part of the delay that the plan budgets.
+# The bound is where the internal paths' on-chip variation would spend the worst setup
+# slack (the specification's Clocks section derives it). The tree is measured without
+# the 5% late derate, which is an analysis margin and not part of the delay itself.
+set insertion_bound 430.0
 unset_timing_derate
 report_worst_slack -max > /dev/null
 set clk_pins [all_registers -clock clk -clock_pins]
@@ -138,10 +140,10 @@ foreach pin $clk_pins {
 if {$sinks == 0} {
   fail "no clock arrival at any clk register"
 } else {
-  puts [format "clk insertion delay: %.1f ps at %s, mean %.1f ps over %d sinks (limit 250 ps)" \
-    $latest $latest_pin [expr {$total / $sinks}] $sinks]
-  if {$latest > 250.0} {
-    fail [format "clk insertion delay %.1f ps above 250 ps" $latest]
+  puts [format "clk insertion delay: %.1f ps at %s, mean %.1f ps over %d sinks (limit %.0f ps)" \
+    $latest $latest_pin [expr {$total / $sinks}] $sinks $insertion_bound]
+  if {$latest > $insertion_bound} {
+    fail [format "clk insertion delay %.1f ps above %.0f ps" $latest $insertion_bound]
   }
 }
 
