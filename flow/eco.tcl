@@ -42,6 +42,16 @@ puts [format "eco: routed setup slack %.2f ps, hold slack %.2f ps" $setup_slack 
 # analysis no longer hid the scan-enable tree.
 set slew_margin 20
 
+# port hold margin
+# Data inputs are repaired as if their minimum input delay were 15 ps below the SDC's
+# zero: 5% of the fast corner's mean clk arrival (about 8 ps) for the chip's clock
+# branch to the neighbour, which the block's own timing leaves out, and about 6 ps by
+# which sign-off read less hold than this extraction on the port wires. The change stays
+# in this session.
+set port_hold_extra 15
+set_input_delay {*}$clk_arrival -min -$port_hold_extra [get_ports {cluster*_rx_* link*_rx_* step_sync}]
+set_input_delay {*}$pclk_arrival -min -$port_hold_extra $apb_inputs
+
 # cells before the patch
 set before {}
 foreach inst [$block getInsts] {
