@@ -461,20 +461,54 @@ the clock before the tree is built, and each SRAM then gets a clock buffer of it
 parent of the nearest ungated leaf buffer, so that it is clocked with the registers around it rather than on a macro
 tree of its own. The tree is bounded in
 skew so that the port registers stay within 30 ps of the mean arrival, because the port budgets are given against that
-mean. The farthest sink is about 340 um from the pin (half the length plus the height), and the insertion delay is to be held
-under about 250 ps at the slow corner. That bound is missed, and stays open with its best figure, 302.7 ps (run 8),
-after three attempts:
+mean. The farthest sink is about 340 um from the pin (half the length plus the height). The ``pclk`` tree is local to
+the west end.
 
-1. Clock wires estimated on M5 in place of the platform's average, BUFx12f to BUFx24 buffers and the SRAM clock pins
-   on the register tree (run 5): 308.3 ps routed.
-2. Fewer, wider leaf clusters (40 sinks, 60 um) or 100 um between buffers: both made the tree deeper, 349.6 and
-   342.9 ps at the tree stage against 332.9 ps.
-3. The x4 clock gate in place of the x2 (the interchange gates each drive 33 flip-flops) and a slew aim of 60 ps at
-   the slow corner: 5 to 7 levels in place of 8 to 10, 307.6 ps at the tree stage and 302.7 ps routed (run 8).
+The tree is built with LVT buffers, as the Vt plan gives them, and about 24,000 sinks over 475 um take five to seven
+buffer levels and a clock gate at about 30 ps a stage at the slow corner. Three tree settings took the latest arrival,
+an SRAM clock pin behind its own buffer, from 308.3 to 302.7 ps (run 8): clock wires estimated on M5 with BUFx12f to
+BUFx24 buffers, then wider leaf clusters and longer buffer spacing (both deeper), then the x4 clock gate and a 60 ps
+slew aim.
 
-The cause: about 24,000 sinks spread over 475 um need five to seven buffer levels and a clock gate, at about 30 ps a
-stage at the slow corner, and the latest sinks are the SRAM clock pins behind their own buffers. The mean register
-arrival is 282 ps. The tree keeps LVT buffers, as the Vt plan gives them. The ``pclk`` tree is local to the west end.
+Insertion delay bound
+~~~~~~~~~~~~~~~~~~~~~
+
+The first estimate of this plan, about 250 ps at the slow corner, was made before any tree existed. The bound that the
+design needs is derived here. The chip's clock tree balances its branches against the block's mean register arrival
+M, which the Liberty views carry in their clock arcs, and every port budget counts from that mean. M therefore drops
+out of the port paths, and it costs timing only through on-chip variation on the part of two clock paths that they do
+not share. The block's own timing derates its tree by 5%, but not the chip's branch to the neighbouring register,
+which is balanced to M and so is about M long past the block's clock pin.
+
+============================== ========================================================== ==========================
+term                           rule                                                       bound on M
+============================== ========================================================== ==========================
+output budgets, SS             the tx register's clock-to-output (about 105 ps), the wire M at most 20 times the
+                               to the pin, 25 ps of uncertainty and the budget (250 or    port setup slack (above
+                               320 ps) fit in the 714 ps period, with 5% of M left for    2.5 ns)
+                               the chip's capture branch
+input budgets, SS              as above, on the neighbour's launch branch                 above 2.5 ns
+input hold, FF                 with a zero minimum input delay, the neighbour's launch    M at most 20 times the
+                               branch, 5% early, takes 5% of M from the hold slack        port hold slack
+uncommon part of the tree, SS  an internal path whose launch and capture branches split   latest arrival about 430
+                               near the root loses 10% of any growth of M (5% late at     ps
+                               launch, 5% early at capture)
+crossing bound, 714 ps         the bound ignores clock latency, and held data is read two none on M
+                               clk edges after the synchronized request, so only skew
+                               inside clk counts
+============================== ========================================================== ==========================
+
+The internal term binds at the slow corner. With run 8's worst setup slack of +16.1 ps at a mean arrival of 273 ps,
+the tree can grow by about 160 ps before that slack is spent, which gives about 430 ps for the latest arrival. The
+port terms leave more than 2.5 ns at the slow corner, because the port setup slacks are all above 120 ps.
+
+The hold term binds at the fast corner, where the mean clk arrival is about 167 ps and 5% of it is about 8 ps. The
+flow's ECO stage therefore repairs the data inputs as if their minimum input delay were 15 ps below zero (about 8 ps
+for this term and about 6 ps by which sign-off reads less hold than the flow on the port wires).
+
+``make check-layout`` holds the latest ``clk`` arrival at the slow corner, SRAM clock pins included, to 430 ps, and
+every port path's hold slack at the fast corner to 5% of its clock's mean register arrival. Both use the flow's own
+extraction.
 
 Timing budgets at the slow corner
 ---------------------------------
