@@ -35,10 +35,11 @@ bench:
 # the hand-off views, the sign-off command on all its checks, and the project's own
 # scripts. Every part runs even when an earlier one fails, and any failure fails the target.
 SIGNOFF_JOBS ?= 4
+SIGNOFF_FLAGS ?=
 
 signoff: finish views
 	@status=0; \
-	signoff run signoff/nts.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/nts.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	for check in scan-shift xcheck check-layout; do \
 	  $(MAKE) --no-print-directory $$check || { echo "make signoff: $$check failed"; status=1; }; \
 	done; \

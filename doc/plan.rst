@@ -485,9 +485,9 @@ term                           rule                                             
 ============================== ========================================================== ==========================
 output budgets, SS             the tx register's clock-to-output (about 105 ps), the wire M at most 20 times the
                                to the pin, 25 ps of uncertainty and the budget (250 or    port setup slack (above
-                               320 ps) fit in the 714 ps period, with 5% of M left for    2.5 ns)
+                               320 ps) fit in the 714 ps period, with 5% of M left for    2 ns)
                                the chip's capture branch
-input budgets, SS              as above, on the neighbour's launch branch                 above 2.5 ns
+input budgets, SS              as above, on the neighbour's launch branch                 above 2 ns
 input hold, FF                 with a zero minimum input delay, the neighbour's launch    M at most 20 times the
                                branch, 5% early, takes 5% of M from the hold slack        port hold slack
 uncommon part of the tree, SS  an internal path whose launch and capture branches split   latest arrival about 430
@@ -500,7 +500,8 @@ crossing bound, 714 ps         the bound ignores clock latency, and held data is
 
 The internal term binds at the slow corner. With run 8's worst setup slack of +16.1 ps at a mean arrival of 273 ps,
 the tree can grow by about 160 ps before that slack is spent, which gives about 430 ps for the latest arrival. The
-port terms leave more than 2.5 ns at the slow corner, because the port setup slacks are all above 120 ps.
+port terms leave more than 2 ns at the slow corner, because the port setup slacks are all above 100 ps (107.7 ps at
+the link inputs in run 9).
 
 The hold term binds at the fast corner, where the mean clk arrival is about 167 ps and 5% of it is about 8 ps. The
 flow's ECO stage therefore repairs the data inputs as if their minimum input delay were 15 ps below zero (about 8 ps
