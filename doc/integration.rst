@@ -43,9 +43,9 @@ own extraction and no OCV derate. The functional and the shift mode gave the sam
 ====== ================== ================== =================== ===================
 corner ``clk`` mean (ps)  ``clk`` range (ps) ``pclk`` mean (ps)  ``pclk`` range (ps)
 ====== ================== ================== =================== ===================
-SS     273.1              263.9 to 288.2     135.9               133.8 to 138.2
-TT     206.6              198.8 to 218.6     99.3                96.6 to 101.8
-FF     169.4              161.5 to 182.4     78.9                76.0 to 82.4
+SS     270.1              260.0 to 284.2     135.2               133.3 to 137.5
+TT     204.0              197.1 to 215.0     98.9                96.3 to 101.2
+FF     166.9              159.9 to 178.8     78.6                75.8 to 81.7
 ====== ================== ================== =================== ===================
 
 Every port budget counts from the mean arrival at the port registers, and sign-off takes the register nearest that mean
@@ -53,8 +53,11 @@ as the reference. The specification holds the port registers within 30 ps of the
 1,268 ``clk`` port registers was 11.2 ps off at SS, 11.1 ps at TT and 12.0 ps at FF, and no ``pclk`` port register was
 more than 2.9 ps off.
 
-The SRAM clock pins are not in the table. The latest of them is 302.7 ps at SS (``make check-layout`` on the layout of
-run 8, with the flow's own extraction), which is still open against the specification's bound of about 250 ps.
+The SRAM clock pins are not in the table. The latest of them is 301.3 ps at SS (``make check-layout``, with the flow's
+own extraction), within the bound of 430 ps that the specification derives (Luing-NTS specification, section Clocks).
+That bound rests on the chip's clock tree being balanced against the mean arrivals above, with the chip's own 5%
+variation on its branches to the neighbouring registers. The block keeps 5% of the mean arrival as hold slack at every
+port at FF for that variation.
 
 Port timing
 -----------
@@ -62,7 +65,8 @@ Port timing
 Every budget is the delay outside the block, given against the mean clock arrival at the port registers. Every rx input
 goes straight into a flip-flop and every tx output comes straight from one. Sign-off drives every input with
 ``BUFx2_ASAP7_75t_L`` and loads every output with 10 fF. Hold is signed off with a minimum delay of 0 outside every port
-that has a budget, against the same mean. The narrowest hold margin of run 8 was 5.3 ps at FF, from ``apb_pwdata[0]``.
+that has a budget, against the same mean. The narrowest port hold margin of run 9 was 19.6 ps at FF, at the APB inputs, against the 8.3 ps (``clk``) and 3.9 ps
+(``pclk``) that 5% of the mean arrival asks for.
 
 ================================== =========== ===================================== =================================
 ports                              clock       ``func``                              ``shift``
@@ -91,16 +95,16 @@ the ones below.
 corner ``apb_penable`` to        ``apb_penable`` to         left of the 10 ns period     slack at 4 ns outside
        ``apb_pready``            ``apb_pslverr``                                         on each side
 ====== ========================= ========================== ============================ ======================
-SS     172.1 ps                  173.4 ps                   9.83 ns (98.3%)              1.80 ns
-TT     120.5 ps                  121.7 ps                   9.88 ns (98.8%)              1.85 ns
-FF     91.4 ps                   92.3 ps                    9.91 ns (99.1%)              1.88 ns
+SS     172.4 ps                  179.4 ps                   9.82 ns (98.2%)              1.80 ns
+TT     120.8 ps                  125.8 ps                   9.87 ns (98.7%)              1.85 ns
+FF     91.4 ps                   95.3 ps                    9.90 ns (99.0%)              1.88 ns
 ====== ========================= ========================== ============================ ======================
 
-The delays are pin to pin in run 8, with sign-off's 5% late derate, the ``BUFx2_ASAP7_75t_L`` driver and 10 fF. The
+The delays are pin to pin in run 9, with sign-off's 5% late derate, the ``BUFx2_ASAP7_75t_L`` driver and 10 fF. The
 share left is the period less the slower arc. The chip's APB fabric must fit its path to ``apb_psel`` and
 ``apb_penable`` and its path back from ``apb_pready`` and ``apb_pslverr`` into that share together, with its own clock
 uncertainty (sign-off took 25 ps). The constraints give each side 4 ns. With no delay outside, the arcs meet hold by at
-least 121 ps at SS, 81 ps at TT and 58 ps at FF.
+least 123 ps at SS, 83 ps at TT and 60 ps at FF.
 
 Links and credits
 -----------------
@@ -199,8 +203,9 @@ Hand-off views
 --------------
 
 ``make views`` builds every view from the routed database into ``build/nts/views``. Each file is also a make target of
-its own. The LEF abstract and the two Liberty models will be committed in ``views/``, so that the block can be placed
-and timed without a build. Until then they come from ``make views`` only.
+its own. The LEF abstract and the two Liberty models are also committed in ``views/`` (``make committed-views`` copies
+them there), so that the block can be placed and timed without a build, and sign-off confirms that they equal the
+views rebuilt from the signed-off layout. ``make read-views`` reads them back, as recorded in ``runs/views.rst``.
 
 ============ ====================================== ==================================================================
 view         file                                   contents
@@ -219,4 +224,9 @@ No wire of the chip can cross the block, because the abstract blocks every layer
 either SRAM, so both stay empty cells in the GDS and stand only as their LEF pins. The Liberty models are timed without
 the input driving cell, and no typical-corner model is written. Both SRAM models are typical-only, and the macros are
 derated late by 40% at the slow corner and by 10% at the fast one, so every figure that rests on them, in the Liberty
-views as elsewhere, is an estimate. Sign-off does not read the views.
+views as elsewhere, is an estimate. Sign-off compares the committed views with the rebuilt ones but does not time them.
+
+The delay arcs of the Liberty models carry no on-chip variation, while their setup and hold arcs carry the block's
+5%. Timed alone against the flat sign-off figures, the models read the outputs up to 17.6 ps optimistic in hold and
+13.6 ps in setup at SS (run 8's layout). The chip's timing must therefore apply its own 5% derate to the block's
+models as to any cell, which makes the outputs pessimistic and leaves the inputs within 10 ps.
