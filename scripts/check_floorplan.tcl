@@ -32,6 +32,26 @@ if {$utilization < 54.0 || $utilization > 60.0} {
   fail [format "utilization %.1f%% outside 54%% to 60%%" $utilization]
 }
 
+# die area against the outline goal
+# The goal is read from the locked limits, because CI's sign-off steps measure no layout
+# figure and so cannot judge it.
+set limits_file signoff/nts.limits.toml
+if {[info exists ::env(LIMITS_FILE)]} {
+  set limits_file $::env(LIMITS_FILE)
+}
+set channel [open $limits_file]
+set limits [read $channel]
+close $channel
+set die_area [expr {[$die dx] * [$die dy] / ($dbu * $dbu)}]
+if {![regexp {figure\s*=\s*"die_area_um2"\s*\nmax\s*=\s*([0-9.]+)} $limits -> die_area_max]} {
+  fail "no die_area_um2 goal in $limits_file"
+} else {
+  puts [format "die area %.1f um2 (goal at most %s um2)" $die_area $die_area_max]
+  if {$die_area > $die_area_max} {
+    fail [format "die area %.1f um2 above %s um2" $die_area $die_area_max]
+  }
+}
+
 # macros on their port's segment, R0 or MY, pins facing each other, centre column free
 set segment [expr {$core_width / 6.0}]
 set column_lo [expr {$centre - 40.0}]

@@ -28,7 +28,7 @@ for tool in signoff make tclsh python3 verilator openroad; do
 done
 
 mkdir -p build
-step function signoff run signoff/nts.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants,goals}" -j "$jobs" --out build/signoff/ci-function
+step function signoff run signoff/nts.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}" -j "$jobs" --out build/signoff/ci-function
 step place make place THREADS="$jobs"
 step early signoff run signoff/nts.toml --early build/nts/2_place.def -j "$jobs" --out build/signoff/ci-early
 step floorplan make check-floorplan THREADS="$jobs"
