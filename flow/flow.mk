@@ -30,14 +30,17 @@ $(PNR_DIR)/2_place.odb $(PNR_DIR)/2_place.def $(PNR_DIR)/scan_chains.txt &: flow
 	$(call run_stage,flow/place.tcl,2_place)
 
 $(PNR_DIR)/place.png: scripts/picture.tcl $(PNR_DIR)/2_place.def
-	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit scripts/picture.tcl > $(PNR_LOGS)/picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_splash -exit scripts/picture.tcl > $(PNR_LOGS)/picture.log 2>&1
 
-picture: $(PNR_DIR)/place.png $(PNR_DIR)/route.png
+picture: $(PNR_DIR)/place.png $(PNR_DIR)/route.png doc/images/layout.png
 
-# the routed layout; doc/images/routed.png is a copy of it
 $(PNR_DIR)/route.png: scripts/picture.tcl $(PNR_DIR)/6_final.def
-	PICTURE_DEF=$(PNR_DIR)/6_final.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.5 QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit \
+	PICTURE_DEF=$(PNR_DIR)/6_final.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_splash -exit \
 		scripts/picture.tcl > $(PNR_LOGS)/route_picture.log 2>&1 || { tail -n 20 $(PNR_LOGS)/route_picture.log; exit 1; }
+
+# the README's picture
+doc/images/layout.png: $(PNR_DIR)/route.png
+	cp $< $@
 
 check-floorplan: $(PNR_DIR)/2_place.odb $(PNR_DIR)/scan_chains.txt
 	$(call run_stage,scripts/check_floorplan.tcl,check_floorplan)

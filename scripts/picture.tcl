@@ -1,14 +1,9 @@
-# Draws a layout picture: the cells, pins and signal wires of one stage's DEF, without
-# the power grid. PICTURE_DEF and PICTURE_PNG name the DEF and the picture; without
-# them it draws the placement. PICTURE_RESOLUTION is in um a pixel (default 0.25).
+# Run it under openroad -gui, because the display controls, highlights and rulers
+# are ignored in batch mode.
 source $::env(PLATFORM_DIR)/platform.tcl
 
 set def_file $::env(PNR_DIR)/2_place.def
 set png_file $::env(PNR_DIR)/place.png
-set resolution 0.25
-if {[info exists ::env(PICTURE_RESOLUTION)]} {
-  set resolution $::env(PICTURE_RESOLUTION)
-}
 if {[info exists ::env(PICTURE_DEF)]} {
   set def_file $::env(PICTURE_DEF)
 }
@@ -22,7 +17,62 @@ foreach lef [concat $SC_LEF $ADDITIONAL_LEFS] {
 }
 read_def $def_file
 
-save_image -resolution $resolution -display_option {Nets/Power false} -display_option {Nets/Ground false} $png_file
+# no wires, pins or power grid
+gui::set_display_controls "Layers/*" visible false
+gui::set_display_controls "Shape Types/Routing/*" visible false
+gui::set_display_controls "Shape Types/Pins" visible false
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Misc/Instances/Names" visible false
+
+# M4 is kept for the SRAM obstructions, which lighten the SRAMs' highlight.
+gui::set_display_controls "Layers/M4" visible true
+
+# cell density
+# The map is drawn opaque because overlapping translucent bins draw a mesh at this
+# scale. Bins at 99% and above are left out, so the SRAMs show through.
+set bin 2.16
+gui::set_heatmap Placement GridX $bin
+gui::set_heatmap Placement GridY $bin
+gui::set_heatmap Placement Alpha 255
+gui::set_heatmap Placement Filler 0
+gui::set_heatmap Placement DisplayMax 99
+gui::set_heatmap Placement ShowMax 0
+gui::set_heatmap Placement ShowLegend 1
+gui::set_heatmap Placement rebuild
+gui::set_display_controls "Heat Maps/Placement Density" visible true
+
+# srams and the widest gap between them
+set spans {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    gui::highlight_inst [$inst getName] 3
+    set box [$inst getBBox]
+    lappend spans [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]]
+  }
+}
+set column_left 0
+set column_right 0
+set edge 0
+foreach span [lsort -real -index 0 $spans] {
+  lassign $span left right
+  if {$left - $edge > $column_right - $column_left} {
+    set column_left $edge
+    set column_right $left
+  }
+  set edge [expr {max($edge, $right)}]
+}
+
+# centre column ruler in the north macro row
+lassign [ord::get_die_area] die_left die_bottom die_right die_top
+set ruler_y [expr {$die_bottom + 0.9 * ($die_top - $die_bottom)}]
+gui::add_ruler $column_left $ruler_y $column_right $ruler_y "" "" 1
+
+# Four pixels a bin keep the bins whole. The picture is 1000 pixels wide, so it runs
+# past the east edge and the legend stays off the macros.
+set resolution [expr {$bin / 4}]
+set area_right [expr {$die_left + 1000 * $resolution}]
+save_image -resolution $resolution -area [list $die_left $die_bottom $area_right $die_top] $png_file
 if {![file exists $png_file] || [file size $png_file] == 0} {
   error "no picture written to $png_file"
 }
