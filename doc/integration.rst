@@ -227,6 +227,7 @@ derated late by 40% at the slow corner and by 10% at the fast one, so every figu
 views as elsewhere, is an estimate. Sign-off compares the committed views with the rebuilt ones but does not time them.
 
 The delay arcs of the Liberty models carry no on-chip variation, while their setup and hold arcs carry the block's
-5%. Timed alone against the flat sign-off figures, the models read the outputs up to 17.6 ps optimistic in hold and
-13.6 ps in setup at SS (run 8's layout). The chip's timing must therefore apply its own 5% derate to the block's
-models as to any cell, which makes the outputs pessimistic and leaves the inputs within 10 ps.
+5%. Timed alone against the flat sign-off figures of run 9's layout, the models read the outputs up to 15.0 ps
+optimistic in hold and 24.1 ps in setup at SS, and every group within 10 ps at FF (``runs/views.rst``). The chip's
+timing must apply its own 5% derate to the block's models as to any cell. On run 8's layout that made the output
+setup 15 to 22 ps pessimistic and left the inputs 8 to 9 ps optimistic. The gap stays open.

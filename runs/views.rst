@@ -108,6 +108,30 @@ to hold part of the derate already. Until this is settled, the top must take the
 optimistic in hold and 14 ps in setup at SS. The misses stay open, and the tolerance, which was set before the
 comparison, is not widened.
 
+The rebuilt layout
+------------------
+
+The views were built again by ``make views`` from the layout that run 9 signs off (the flow after the shift-mode,
+slew and port hold fixes, ``runs/correlation.rst``) and committed. ``make read-views`` then compared them with
+sign-off's ``--only slack,electrical`` run on the same layout. The abstract passed as before. Against the flat
+figures the model was within 10 ps in every group at FF and in 11 of 13 setup and 7 of 13 hold groups at SS, and
+failed on six:
+
+=========================== =================== =================== ===================
+paths                       SS setup: apart     SS hold: apart      FF hold: apart
+=========================== =================== =================== ===================
+cluster inputs              +8.6                **+10.2**           +5.6
+cluster outputs             **+24.1**           **+15.0**           +9.2
+link inputs                 +8.7                +9.7                +4.9
+link outputs                +6.9                **+12.5**           +8.1
+``step_sync``               +7.5                **+12.1**           +6.1
+APB inputs                  +1.9                +4.1                +2.0
+APB outputs                 +5.1                **+15.0**           +7.5
+=========================== =================== =================== ===================
+
+The cause is taken to be the one above. Why the cluster outputs' setup moved from +7.9 to +24.1 ps apart was not
+traced. These misses stay open, and the chip's own derate was not tried on these views.
+
 Not checked
 -----------
 
