@@ -20,6 +20,7 @@ run   commit    stage      WNS (ps)  TNS (ps)     hold (ps)  ovfl   DRC      cel
 7b    (c)       routed     n/a       n/a          n/a        0      51       --    --        `Whole sign-off and RTL freeze`_
 7     c087a05   sign-off   +15.4     0.0          -33.4 (b)  0      0        117k  17,969    `Whole sign-off and RTL freeze`_
 8     5dbed32   sign-off   +16.1     0.0          +5.3       0      0        116k  18,014    `Whole sign-off and RTL freeze`_
+9     2f08ab4   sign-off   +22.0     0.0          +2.6       0      0        116k  17,925    `Closure`_
 ===== ========= ========== ========= ============ ========== ====== ======== ===== ========= ======================================
 
 Cells after placement count taps, tie cells and repair buffers; a dash marks a figure that was not kept.
@@ -34,3 +35,4 @@ slack is the synthesis tool's own layout estimate, and its area is the cell area
 .. _First placement: first_placement.rst
 .. _First route: first_route.rst
 .. _Whole sign-off and RTL freeze: freeze.rst
+.. _Closure: closure.rst

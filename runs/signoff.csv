@@ -4,16 +4,16 @@ nts,bench_packet_flow_words_per_cycle,1
 nts,bench_port_words_per_cycle,1
 nts,bench_static_latency_cycles,6
 nts,bench_static_moved_words,0
-nts,cell_area_um2,18014.4
+nts,cell_area_um2,17924.7
 nts,core_area_um2,56453.8
 nts,die_area_um2,59038.5
 nts,excepted_endpoints,800
 nts,exceptions,14
-nts,hold_slack_ns,0.005275
+nts,hold_slack_ns,0.002608
 nts,max_delays_ns,0.714
 nts,period_ns,0.714
-nts,power_mw,337.801
-nts,setup_slack_ns,0.01609
+nts,power_mw,337.549
+nts,setup_slack_ns,0.02202
 nts,synth_cells,85001
 nts,timed_endpoints,103056
-nts,wire_length_um,1.10246e+06
+nts,wire_length_um,1.09588e+06
