@@ -105,15 +105,25 @@ $(COMMITTED_VIEWS): views/%: $(VIEWS_DIR)/%
 	mkdir -p views && cp $< $@
 
 # the views read back as the top reads them, against the flat sign-off of the same layout
-FLAT_TIMING ?= $(BUILD)/signoff/nts/timing/func
+FLAT_RUN ?= $(BUILD)/signoff/nts
 READ_VIEWS_DIR = $(BUILD)/read_views
 CORE_SIZE = 475.20x118.80
 KIT_BUFFERS = $(PLATFORM_DIR)/lib/asap7sc7p5t_INVBUF_LVT
 
-read-views: scripts/read_views.py scripts/lef_abstract.py
+read-views: scripts/read_views.py scripts/lef_abstract.py $(READ_VIEWS_DIR)/reference_slow.txt \
+	$(READ_VIEWS_DIR)/reference_fast.txt
 	python3 scripts/read_views.py --lef views/nts.lef --lib slow=views/nts_slow.lib --lib fast=views/nts_fast.lib \
 		--kit-lib slow=$(KIT_BUFFERS)_SS_nldm_220122.lib --kit-lib fast=$(KIT_BUFFERS)_FF_nldm_220122.lib \
-		--flat $(FLAT_TIMING) --core $(CORE_SIZE) --work $(READ_VIEWS_DIR)
+		--reference slow=$(READ_VIEWS_DIR)/reference_slow.txt --reference fast=$(READ_VIEWS_DIR)/reference_fast.txt \
+		--flat $(FLAT_RUN)/timing/func --core $(CORE_SIZE) --work $(READ_VIEWS_DIR)
+
+# the reference arrivals of the flat timing, on sign-off's layout and extraction
+$(READ_VIEWS_DIR)/reference_slow.txt: REFERENCE_SPEF = $(FLAT_RUN)/parasitics/SS.spef
+$(READ_VIEWS_DIR)/reference_fast.txt: REFERENCE_SPEF = $(FLAT_RUN)/parasitics/FF.spef
+$(READ_VIEWS_DIR)/reference_%.txt: scripts/flat_reference.tcl $(FLAT_RUN)/layout/final.odb $(FLAT_RUN)/report.json
+	mkdir -p $(READ_VIEWS_DIR) && REFERENCE_CORNER=$* REFERENCE_ODB=$(FLAT_RUN)/layout/final.odb \
+		REFERENCE_SPEF=$(REFERENCE_SPEF) REFERENCE_OUT=$@ $(OPENROAD) -no_init -no_splash -exit \
+		scripts/flat_reference.tcl > $(READ_VIEWS_DIR)/reference_$*.log 2>&1 || { tail -n 20 $(READ_VIEWS_DIR)/reference_$*.log; exit 1; }
 
 # pin table for the documents, from the committed abstract
 pins: doc/pins.rst

@@ -4,8 +4,8 @@ Hand-off views read back
 The views were built by ``make views`` from the signed-off layout of run 8 (commit 5dbed32), without rerunning any
 layout stage, and read back by ``make read-views`` as the top reads them: the LEF abstract on its own, and each Liberty
 view timed alone in ``sta`` with the port budgets of the integration notes (section Port timing). The flat figures are
-those of run 8's sign-off in the ``func`` mode, read from its timing reports (``make read-views FLAT_TIMING=DIR``, with
-DIR the sign-off's ``timing/func`` folder). The views took 20 s to build at 4 threads, and the read-back 25 s.
+those of run 8's sign-off in the ``func`` mode, read from its timing reports (``make read-views FLAT_RUN=DIR``, with
+DIR the sign-off's run folder). The views took 20 s to build at 4 threads, and the read-back 25 s.
 
 Building the views
 ------------------
@@ -132,11 +132,64 @@ APB outputs                 +5.1                **+15.0**           +7.5
 The cause is taken to be the one above. Why the cluster outputs' setup moved from +7.9 to +24.1 ps apart was not
 traced. These misses stay open, and the chip's own derate was not tried on these views.
 
+The release layout
+------------------
+
+The layout of release 1.0 (run 10, commit 5c4b92f) is byte-identical to the rebuilt layout above, and sign-off's
+rebuilt check passed on the committed views in runs 10 and 11. ``make read-views`` in its earlier form, run again on
+the committed views against run 10's flat timing, printed the same table as above, figure for figure, and the same six
+failures.
+
+Cause traced
+------------
+
+An own flat timing session of the release layout (sign-off's database, extraction and Liberty files, the ``func``
+constraints) reproduced sign-off's slacks (127.3 ps at ``cluster00_tx_word[13]`` at SS, 19.7 and 19.6 ps
+for the narrowest port hold at FF) and showed two causes.
+
+1. The comparison's reference was off. The budgets count from the clock arrival at a reference register, and the check
+   had taken that arrival as its midpoint derated by 5%. The flat paths show 292.2 ps late and 247.9 ps early for
+   ``clk`` at SS (the estimate gave 283.6 and 256.5 ps), and 154.3 ps early at FF (158.5 ps), because the slews of the
+   late and the early analysis differ as well as the derate. That moved every input group by up to 8.6 ps and every
+   output group by as much the other way, and it hid misses at FF.
+2. The model's delay arcs carry no on-chip variation. For the worst cluster output at SS the flat path takes 603.9 ps
+   from the ``clk`` pin to the port (291.7 ps of clock and 312.2 ps of data), while the model's clock-to-output arc
+   gives 570.4 ps, 5.9% less. Its setup and hold arcs carry the block's 5%, so every input group agrees with the flat
+   figures within 3.4 ps, and the output groups and the APB arcs are optimistic.
+
+``make read-views`` now reads the reference arrivals from the flat timing (``scripts/flat_reference.tcl``, one session
+for each corner, on the sign-off run's database and extraction: the arrival at one input port of each clock, less the
+input delay). It times each model twice: as written, printed but not judged, and with the top's 5% derate on the
+block's delay arcs alone (``set_timing_derate -cell_delay``, late 1.05 and early 0.95, on the block instance), which
+the integration notes ask of the chip and which the check judges. Against run 10's flat timing:
+
+=========================== ====================== ====================== ======================
+paths                       SS setup: apart        SS hold: apart         FF hold: apart
+                            as written, derated    as written, derated    as written, derated
+=========================== ====================== ====================== ======================
+cluster inputs              -0.1, -0.1             +1.5, +1.5             +1.3, +1.3
+cluster outputs             +32.8, +5.5            +23.6, +5.1            +13.4, +2.5
+link inputs                 +0.1, +0.1             +1.1, +1.1             +0.6, +0.6
+link outputs                +15.6, -8.6            +21.2, +2.6            +12.3, +1.3
+``step_sync``               -1.2, -1.2             +3.4, +3.4             +1.9, +1.9
+APB inputs                  -0.6, -0.6             +1.6, +1.6             -0.1, -0.1
+APB outputs                 +7.5, -8.9             +17.5, +3.5            +9.6, +1.9
+``apb_penable`` arcs        +7.6 at most, -0.9     +9.4 at most, +2.3     +4.7 at most, +1.0
+=========================== ====================== ====================== ======================
+
+With the derate every group is within 10 ps, and the check passes (``READ-VIEWS PASS``), with the largest gaps at
+the link and APB outputs' setup, 8.6 and 8.9 ps pessimistic. As written, the model is up to 32.8 ps optimistic in
+setup and 23.6 ps in hold at SS, and 13.4 ps in hold at FF: the views are sound for a top that derates the block's
+delay arcs, and optimistic for one that does not. The tolerance was not changed. The new comparison was seen to
+fail on a reference file with the ``clk`` late arrival raised by 20 ps (five setup groups, ``READ-VIEWS FAIL: 5
+problems``; file not committed). The arcs from ``apb_psel`` are still held to a bound only.
+
 Not checked
 -----------
 
 - The SDC view holds the ``func`` mode only, although the integration notes (section Hand-off views) list both modes.
 - The netlist, SPEF and GDS views were not read back, and the shift mode and FF setup were not compared.
 - The arcs from ``apb_psel`` are held to a bound only.
-- Sign-off's late and early reference arrival for ``clk`` is estimated from its midpoint, since no ``clk`` port path
-  stands in its reports.
+- The reference arrivals come from an own flat session with the flow's Liberty, not from sign-off's reports, which
+  hold no port path of ``clk``. On the release layout they equalled, to 0.1 ps, those of the session with sign-off's
+  Liberty files, whose slacks equalled sign-off's on the paths named above.

@@ -12,12 +12,18 @@ LAYERS = [f'M{level}' for level in range(1, 8)]
 WEST_SINGLES = {'pclk', 'presetn', 'rst_n', 'step_sync', 'scan_en', 'test_mode'}
 
 # The model differs from the flat figures by more than this only if its arcs are wrong.
-# Sign-off extracts the layout afresh while the views are timed on the flow's SPEF, and
-# the reference register's late and early arrival are taken as its midpoint derated by
-# the SDC's 5%, which is about 2.5 ps off at SS for pclk (144.8 and 126.4 ps read
-# against 142.4 and 128.8 ps).
+# Sign-off extracts the layout afresh while the views are timed on the flow's SPEF. The
+# reference register's late and early arrival, which the flat budgets count from, are read
+# from the flat timing by scripts/flat_reference.tcl (--reference): taken as the midpoint
+# derated by 5%, they were 8.6 ps off for clk at SS (283.6 and 256.5 ps against 292.2 and
+# 247.9 ps), because the slews of each analysis differ too.
 TOLERANCE_PS = 10.0
-OCV = 0.05
+
+# The model's delay arcs (clock to output, the APB arcs and the clock tree paths) carry no
+# on-chip variation, while its setup and hold arcs carry the block's 5%. The top derates the
+# block's delay arcs alone, as the integration notes ask, and the model is judged so. The
+# model as written is timed too and printed, but not judged.
+TOP_DERATE = 0.05
 
 APB_INPUTS = 'apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*'
 APB_OUTPUTS = 'apb_prdata* apb_pready apb_pslverr'
@@ -260,8 +266,30 @@ def write_wrapper(abstract, path):
     Path(path).write_text('\n'.join(lines) + '\n')
 
 
-def write_session(corner, model, kit, wrapper, path):
-    budget = {'cluster': 250, 'link': 320, 'step_sync': 320, 'APB': 4000}
+BUDGET = {'cluster': 250, 'link': 320, 'step_sync': 320, 'APB': 4000}
+
+
+def read_references(path):
+    """Late and early reference arrival of each clock, from the arrival at a probe input."""
+    references = {}
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) != 7 or words[0] != 'port' or words[3] != 'late' or words[5] != 'early':
+                raise ValueError(f'{path}: unread line: {line.strip()}')
+            clock, port = words[1], words[2]
+            group = next((group for group, _, inputs, _ in GROUPS if matches(port, inputs)), None)
+            if group is None:
+                raise ValueError(f'{path}: {port} is in no port group')
+            # the probe's arrival is the reference arrival plus the input delay (max, or 0 for min)
+            references[clock] = (float(words[4]) - BUDGET[group], float(words[6]))
+    if set(references) != {'clk', 'pclk'}:
+        raise ValueError(f'{path}: no reference arrival of clk and pclk')
+    return references
+
+
+def write_session(corner, model, kit, wrapper, path, derated):
+    budget = BUDGET
     lines = [
         f'read_liberty {model}',
         f'read_liberty {kit}',
@@ -281,6 +309,15 @@ def write_session(corner, model, kit, wrapper, path):
         'set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]',
         'set_load 10 [all_outputs]',
         '',
+    ]
+    if derated:
+        lines += [
+            "# the top's on-chip variation on the block's delay arcs; its check arcs carry it already",
+            f'set_timing_derate -cell_delay -late {1 + TOP_DERATE} [get_cells u_nts]',
+            f'set_timing_derate -cell_delay -early {1 - TOP_DERATE} [get_cells u_nts]',
+            '',
+        ]
+    lines += [
         '# port budgets against the clock pins',
     ]
     for group, clock, inputs, outputs in GROUPS:
@@ -316,9 +353,10 @@ def write_session(corner, model, kit, wrapper, path):
     Path(path).write_text('\n'.join(lines) + '\n')
 
 
-def run_model(corner, work, timeout):
-    session = work / f'{corner}.tcl'
-    log = work / f'{corner}.log'
+def run_model(name, work, timeout):
+    corner = name
+    session = work / f'{name}.tcl'
+    log = work / f'{name}.log'
     try:
         result = subprocess.run(['sta', '-no_init', '-no_splash', '-exit', str(session)], capture_output=True,
                                 text=True, timeout=timeout)
@@ -342,19 +380,19 @@ def run_model(corner, work, timeout):
     return figures
 
 
-def compare(corner, model, flat_folder, table):
+def compare(corner, model, flat_folder, references, table, judged):
     flat_corner, checks = CORNERS[corner]
     try:
-        rows, references = flat_figures(Path(flat_folder) / flat_corner)
+        rows, _ = flat_figures(Path(flat_folder) / flat_corner)
     except (OSError, ValueError) as error:
         fail(f'{corner} flat figures: {error}')
         return
+    judge = fail if judged else (lambda message: None)
     for check in checks:
         side = 'max' if check == 'setup' else 'min'
         entries = []
         for group, clock, inputs, outputs in GROUPS:
-            late = references[clock] * (1 + OCV)
-            early = references[clock] * (1 - OCV)
+            late, early = references[clock]
             shift = late if check == 'setup' else -early
             directions = [('in', flat_ports(rows, side, start=inputs, end='register'), shift)]
             if outputs:
@@ -366,9 +404,9 @@ def compare(corner, model, flat_folder, table):
                 ports = [port for port in flat if (check, port) in model]
                 missing = [port for port in flat if (check, port) not in model]
                 for port in missing:
-                    fail(f'{corner} {check} {name}: no model figure for {port}')
+                    judge(f'{corner} {check} {name}: no model figure for {port}')
                 if not ports:
-                    fail(f'{corner} {check} {name}: no port to compare')
+                    judge(f'{corner} {check} {name}: no port to compare')
                     continue
                 worst_port = min(ports, key=lambda port: model[(check, port)])
                 model[(check, name)] = model[(check, worst_port)]
@@ -381,7 +419,7 @@ def compare(corner, model, flat_folder, table):
         for name, flat, shift, key in entries:
             figure = model.get((check, key))
             if figure is None:
-                fail(f'{corner} {check} {name}: no model figure')
+                judge(f'{corner} {check} {name}: no model figure')
                 continue
             if flat is None and bounds.get(key) is not None:
                 # The flat reports keep only the worst path of each endpoint, so an arc that is not
@@ -389,18 +427,23 @@ def compare(corner, model, flat_folder, table):
                 bound = bounds[key]
                 verdict = 'ok' if figure >= bound - TOLERANCE_PS else 'FAIL'
                 if verdict == 'FAIL':
-                    fail(f'{corner} {check} {name}: model {figure:.1f} ps, below the flat bound {bound:.1f} ps')
+                    judge(f'{corner} {check} {name}: model {figure:.1f} ps, below the flat bound {bound:.1f} ps')
+                if not judged:
+                    verdict = 'not judged'
                 table.append((corner, check, name, figure, None, bound, figure - bound, f'{verdict} (bound)'))
                 continue
             if flat is None:
-                fail(f'{corner} {check} {name}: no flat figure')
+                judge(f'{corner} {check} {name}: no flat figure')
                 continue
             expected = flat + shift
             difference = figure - expected
             verdict = 'ok' if abs(difference) <= TOLERANCE_PS else 'FAIL'
             if verdict == 'FAIL':
-                fail(f'{corner} {check} {name}: model {figure:.1f} ps, flat {flat:.1f} ps shifted by {shift:.1f} '
-                     f'to {expected:.1f} ps, {difference:+.1f} ps apart')
+                judge(f'{corner} {check} {name}: model {figure:.1f} ps, flat {flat:.1f} ps shifted by {shift:.1f} '
+                      f'to {expected:.1f} ps, {difference:+.1f} ps apart')
+            if not judged:
+                verdict = 'not judged'
+
             table.append((corner, check, name, figure, flat, expected, difference, verdict))
 
 
@@ -411,6 +454,8 @@ def main():
     parser.add_argument('--kit-lib', action='append', required=True, metavar='CORNER=FILE',
                         help='Liberty of the driving cell at that corner')
     parser.add_argument('--flat', required=True, help='timing folder of the flat sign-off, one mode')
+    parser.add_argument('--reference', action='append', required=True, metavar='CORNER=FILE',
+                        help='reference arrivals of the flat timing at that corner (scripts/flat_reference.tcl)')
     parser.add_argument('--core', required=True, help='core size, WIDTHxHEIGHT in um')
     parser.add_argument('--work', required=True)
     parser.add_argument('--timeout', type=int, default=600)
@@ -418,31 +463,44 @@ def main():
 
     libs = dict(item.split('=', 1) for item in args.lib)
     kits = dict(item.split('=', 1) for item in args.kit_lib)
-    if set(libs) != set(CORNERS) or set(kits) != set(CORNERS):
-        parser.error(f'--lib and --kit-lib need the corners {", ".join(CORNERS)}')
+    reference_files = dict(item.split('=', 1) for item in args.reference)
+    if set(libs) != set(CORNERS) or set(kits) != set(CORNERS) or set(reference_files) != set(CORNERS):
+        parser.error(f'--lib, --kit-lib and --reference need the corners {", ".join(CORNERS)}')
     core = tuple(float(value) for value in args.core.lower().split('x'))
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
 
     abstract = check_abstract(args.lef, core)
-    table = []
+    tables = {True: [], False: []}
     for corner in CORNERS:
         check_liberty(corner, libs[corner], abstract)
         if abstract is None:
             fail(f'{corner} model: not timed without the abstract')
             continue
+        try:
+            references = read_references(reference_files[corner])
+        except (OSError, ValueError) as error:
+            fail(f'{corner} references: {error}')
+            continue
+        for clock, (late, early) in sorted(references.items()):
+            print(f'{corner} flat reference: {clock} late {late:.1f} ps, early {early:.1f} ps')
         write_wrapper(abstract, work / 'nts_top.v')
-        write_session(corner, Path(libs[corner]).resolve(), Path(kits[corner]).resolve(), work / 'nts_top.v',
-                      work / f'{corner}.tcl')
-        compare(corner, run_model(corner, work, args.timeout), args.flat, table)
+        for judged in (False, True):
+            name = corner if judged else f'{corner}_as_written'
+            write_session(corner, Path(libs[corner]).resolve(), Path(kits[corner]).resolve(), work / 'nts_top.v',
+                          work / f'{name}.tcl', derated=judged)
+            model = run_model(name, work, args.timeout)
+            compare(corner, model, args.flat, references, tables[judged], judged)
 
-    print()
-    print(f'{"view":6} {"check":6} {"paths":26} {"model":>9} {"flat":>9} {"shifted":>9} {"apart":>7}')
-    for corner, check, name, figure, flat, expected, difference, verdict in table:
-        if flat is None:
-            print(f'{corner:6} {check:6} {name:26} {figure:9.1f} {"-":>9} {expected:9.1f} {difference:+7.1f}  {verdict}')
-        else:
-            print(f'{corner:6} {check:6} {name:26} {figure:9.1f} {flat:9.1f} {expected:9.1f} {difference:+7.1f}  {verdict}')
+    for judged, title in ((False, 'the model as written, not judged'),
+                          (True, f"the model with the top's {TOP_DERATE:.0%} derate on its delay arcs, judged")):
+        print()
+        print(title)
+        print(f'{"view":6} {"check":6} {"paths":26} {"model":>9} {"flat":>9} {"shifted":>9} {"apart":>7}')
+        for corner, check, name, figure, flat, expected, difference, verdict in tables[judged]:
+            flat_text = f'{"-":>9}' if flat is None else f'{flat:9.1f}'
+            print(f'{corner:6} {check:6} {name:26} {figure:9.1f} {flat_text} {expected:9.1f} {difference:+7.1f}  '
+                  f'{verdict}')
     print(f'slacks in ps; tolerance {TOLERANCE_PS:.0f} ps')
 
     if failures:
