@@ -5,8 +5,10 @@ Luing-NTS is one hardened block, ``nts``, placed eight times on the die in the c
 clusters. Its long edges face the cluster rows. The block is 479.52 by 123.12 um with a core of 475.20 by 118.80 um. It
 uses M1 to M7 only, and it draws no shape on M8, M9, V7 or V8.
 
-The figures in these notes come from the whole sign-off of run 8 (commit 5dbed32) unless another source is named. Each
-is marked with its run, so that the next signed-off run replaces it.
+The figures in these notes come from release 1.0 (commit 5c4b92f): its release run, run 11, and run 10, the
+clean-checkout ``make signoff`` that built the layout it judged, unless another source is named. Each is marked with its
+run, so that the next signed-off run replaces it. The routed layout of release 1.0 is byte-identical to that of run 9,
+so the figures marked run 9 hold for it too.
 
 Pins
 ----
@@ -49,9 +51,9 @@ FF     166.9              159.9 to 178.8     78.6                75.8 to 81.7
 ====== ================== ================== =================== ===================
 
 Every port budget counts from the mean arrival at the port registers, and sign-off takes the register nearest that mean
-as the reference. The specification holds the port registers within 30 ps of the mean. In run 8 the farthest of the
-1,268 ``clk`` port registers was 11.2 ps off at SS, 11.1 ps at TT and 12.0 ps at FF, and no ``pclk`` port register was
-more than 2.9 ps off.
+as the reference. The specification holds the port registers within 30 ps of the mean. In run 11 the farthest of the
+1,268 ``clk`` port registers was 10.2 ps off at SS, 10.1 ps at TT and 11.1 ps at FF, and no ``pclk`` port register was
+more than 3.0 ps off.
 
 The SRAM clock pins are not in the table. The latest of them is 301.3 ps at SS (``make check-layout``, with the flow's
 own extraction), within the bound of 430 ps that the specification derives (Luing-NTS specification, section Clocks).
@@ -139,7 +141,7 @@ Scan
 
 Every flip-flop is a scan flip-flop on one of 16 chains, stitched by location after global placement. ASAP7 scan
 flip-flops have only an inverted output, so every stage of a chain inverts. The lengths below come from the chain
-listing of the build that run 8 signed off, which the flow writes as ``build/nts/scan_chains.txt`` with the chain,
+listing of the build that run 11 signed off, which the flow writes as ``build/nts/scan_chains.txt`` with the chain,
 position, clock and instance of every flip-flop.
 
 ============ ========== ================================= ===================================
@@ -169,20 +171,20 @@ Power and IR drop
 The chip grid feeds VDD and VSS on M7 along both long edges. Every M7 strap of the block is a pin, with pin shapes at
 its north and south ends and along its length (222 shapes for VDD and 225 for VSS). The supply is 0.7 V.
 
-Sign-off read 337.8 mW at the typical corner in run 8, 265.1 mW of it in the macros. The figure is computed in the
+Sign-off read 337.5 mW at the typical corner in run 11, 265.1 mW of it in the macros. The figure is computed in the
 ``func`` mode from the activity of one workload run of the testbench (``test=workload``, seed 1, ``pclk`` at 10 ns,
-29.9 us), annotated on every one of 452,587 pins. The activity comes from a simulation without cell delays, so glitch
+29.9 us), annotated on every one of 451,876 pins. The activity comes from a simulation without cell delays, so glitch
 power is left out. Each SRAM's power is that of its typical-only Liberty view, to which sign-off adds the
 specification's 3 mW for each 256x64 slot SRAM and 2 mW for each 128x64 queue SRAM. The SRAM figures, and so the total,
 are estimates. Sign-off computes no power at SS or FF.
 
 ============================ ============ ==============================================================
-part                         run 8 (mW)   made of
+part                         run 11 (mW)  made of
 ============================ ============ ==============================================================
-standard cells               72.7         clock 21.5, sequential 37.1, combinational 14.2
+standard cells               72.5         clock 21.4, sequential 37.1, combinational 14.0
 16 slot SRAMs (estimate)     110.4        62.4 from the Liberty view, 48.0 added (3 mW each)
 16 queue SRAMs (estimate)    154.7        122.7 from the Liberty view, 32.0 added (2 mW each)
-total (estimate)             337.8
+total (estimate)             337.5
 ============================ ============ ==============================================================
 
 The static IR analysis takes the power of every instance from that computation, which gives 6.90 mW for each slot SRAM,
@@ -190,10 +192,10 @@ The static IR analysis takes the power of every instance from that computation, 
 drop is therefore an estimate as well.
 
 ====== ================ ========= ==================================================== =========================
-net    drop (run 8)     of 0.7 V  worst at                                             left for the chip grid
+net    drop (run 11)    of 0.7 V  worst at                                             left for the chip grid
 ====== ================ ========= ==================================================== =========================
 VDD    13.4 mV          1.91%     queue SRAM of link 14, north-east (442.0, 104.3 um)  7.6 mV (1.09%)
-VSS    10.6 mV          1.52%     queue SRAM of link 15, south-east (442.0, 18.7 um)   10.4 mV (1.48%)
+VSS    13.7 mV          1.96%     clock tree buffer, south middle (277.8, 18.4 um)     7.3 mV (1.04%)
 ====== ================ ========= ==================================================== =========================
 
 The specification limits the drop to 3% of the supply, 21 mV on each net. The last column is the drop that the chip
@@ -226,8 +228,10 @@ the input driving cell, and no typical-corner model is written. Both SRAM models
 derated late by 40% at the slow corner and by 10% at the fast one, so every figure that rests on them, in the Liberty
 views as elsewhere, is an estimate. Sign-off compares the committed views with the rebuilt ones but does not time them.
 
-The delay arcs of the Liberty models carry no on-chip variation, while their setup and hold arcs carry the block's
-5%. Timed alone against the flat sign-off figures of run 9's layout, the models read the outputs up to 15.0 ps
-optimistic in hold and 24.1 ps in setup at SS, and every group within 10 ps at FF (``runs/views.rst``). The chip's
-timing must apply its own 5% derate to the block's models as to any cell. On run 8's layout that made the output
-setup 15 to 22 ps pessimistic and left the inputs 8 to 9 ps optimistic. The gap stays open.
+The delay arcs of the Liberty models (clock to output, the APB arcs from input to output, and the clock tree paths)
+carry no on-chip variation, while their setup and hold arcs carry the block's 5%. The chip's timing must therefore
+derate the block instance's delay arcs alone by 5%, late 1.05 and early 0.95 (``set_timing_derate -cell_delay`` on
+the instance), and not its check arcs. So timed, against the flat sign-off figures of the release layout, every port
+group is within 9 ps at SS and FF, and the largest gaps are pessimistic (``runs/views.rst``, section Cause traced).
+Without that derate the models read the outputs up to 32.8 ps optimistic in setup and 23.6 ps in hold at SS, and
+13.4 ps in hold at FF.

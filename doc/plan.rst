@@ -441,13 +441,15 @@ drop is the current times the sheet resistance times the height over eight times
 (8 x 455), or about 14 mV. The limit is 3% of 0.7 V, 21 mV, which leaves about 7 mV for vias and rails. The macros
 stand next to the feed, so the even spread is pessimistic.
 
-Sign-off read 337.8 mW at the typical corner in run 8, 265.1 mW of it in the macros. The cells' 72.7 mW come from the
+Sign-off read 337.5 mW at the typical corner in run 11 (the release run), 265.1 mW of it in the macros. The cells'
+72.5 mW come from the
 activity of the workload run of the testbench in the ``func`` mode, taken without cell delays, so glitch power is left
 out. Each SRAM's power is that of its typical-only Liberty view, and sign-off adds to it the 3 mW and 2 mW above, which
 gives 6.90 mW for each slot SRAM and 9.67 mW for each queue SRAM. The SRAM figures and the total are therefore
 estimates. The static IR analysis takes every instance's power from that computation and feeds each net at its M7 pins
-as an ideal supply. In run 8 it gave 1.91% (13.4 mV) on VDD, worst at the queue SRAM of link 14, and 1.52% (10.6 mV) on
-VSS, worst at the queue SRAM of link 15. Both drops rest on the SRAM estimates.
+as an ideal supply. In run 11 it gave 1.91% (13.4 mV) on VDD, worst at the queue SRAM of link 14, and 1.96% (13.7 mV)
+on VSS, worst at a clock tree buffer in the south middle. Both drops rest on the SRAM estimates. Run 8 had read
+1.52% on VSS, at the queue SRAM of link 15; why the layout changes of run 9 moved that point was not traced.
 
 Sign-off checks the limit with ideal supplies at the block's M7 pins, so the drop of the chip grid up to those pins adds
 to the block's own. The integration notes (Luing-NTS integration notes, section Power and IR drop) give what is left of

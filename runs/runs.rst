@@ -21,6 +21,8 @@ run   commit    stage      WNS (ps)  TNS (ps)     hold (ps)  ovfl   DRC      cel
 7     c087a05   sign-off   +15.4     0.0          -33.4 (b)  0      0        117k  17,969    `Whole sign-off and RTL freeze`_
 8     5dbed32   sign-off   +16.1     0.0          +5.3       0      0        116k  18,014    `Whole sign-off and RTL freeze`_
 9     2f08ab4   sign-off   +22.0     0.0          +2.6       0      0        116k  17,925    `Closure`_
+10    5c4b92f   sign-off   +22.0     0.0          +2.6       0      0        116k  17,925    `Release 1.0`_
+11    5c4b92f   release    +22.0     0.0          +2.6       0      0        116k  17,925    `Release 1.0`_
 ===== ========= ========== ========= ============ ========== ====== ======== ===== ========= ======================================
 
 Cells after placement count taps, tie cells and repair buffers; a dash marks a figure that was not kept.
@@ -29,10 +31,12 @@ the queue pointers. (b) is hold in the shift mode at SS; the functional mode met
 ``TSI_DEPTH`` 18 between 8cf1449 and caa9c5e, on a core of 466.56 by 116.64 um, where global routing took the reserve of 9,409 and 9,550 gcell
 edges (against 724 on the larger core) with no overflow. Sign-off rows give the sign-off command's own
 extraction and timing at every corner and mode; their cell count is the layout's. The synthesis
-slack is the synthesis tool's own layout estimate, and its area is the cell area less the macros.
+slack is the synthesis tool's own layout estimate, and its area is the cell area less the macros. The release row
+judges the build of the row above it with the release bars.
 
 .. _First synthesis and TSI_DEPTH: first_synthesis.rst
 .. _First placement: first_placement.rst
 .. _First route: first_route.rst
 .. _Whole sign-off and RTL freeze: freeze.rst
 .. _Closure: closure.rst
+.. _Release 1.0: release.rst
