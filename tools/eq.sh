@@ -5,6 +5,8 @@ root=$(pwd -P)
 layout=$PNR_DIR
 netlist=${EQ_NETLIST:-}
 wall=${EQ_WALL_S:-600}
+rtl_dir=${EQ_RTL_DIR:-$root/rtl}
+synth_dir=${EQ_SYNTH_DIR:-$SYNTH_DIR}
 
 fail() {
     echo "eq: FAIL  $*"
@@ -22,7 +24,7 @@ if [ -z "$netlist" ]; then
     fi
 fi
 [ -f "$netlist" ] || fail "$netlist is missing"
-[ -f "$SYNTH_DIR/stages/hints.lec" ] || fail "$SYNTH_DIR/stages is missing, run the synthesis first"
+[ -f "$synth_dir/stages/hints.lec" ] || fail "$synth_dir/stages is missing, run the synthesis first"
 libraries=$(sed -n 's/^export SLOW_LIB_FILES = //p' "$PLATFORM_DIR/platform.mk" 2>/dev/null || true)
 [ -n "$libraries" ] || fail "no SLOW_LIB_FILES in $PLATFORM_DIR/platform.mk"
 
@@ -46,7 +48,7 @@ case $netlist in
         cp "$netlist" "$inputs/netlist.v"
         ;;
 esac
-cp -r "$SYNTH_DIR/stages" "$inputs/stages"
+cp -r "$synth_dir/stages" "$inputs/stages"
 
 # scan outputs off both sides
 python3 "$root/tools/remove_port.py" "$inputs/netlist.v" "$inputs/candidate.v" scan_out \
@@ -57,7 +59,7 @@ for library in $libraries; do
     library_flags+=(--lib "$library")
 done
 gatesyn ref --top nts -G TSI_DEPTH="$TSI_DEPTH" "${library_flags[@]}" --remove-port scan_out \
-    --findings "$inputs/ref.findings" -o "$inputs/ref.v" "$root"/rtl/*.sv > "$work/ref.log" 2>&1 \
+    --findings "$inputs/ref.findings" -o "$inputs/ref.v" "$rtl_dir"/*.sv > "$work/ref.log" 2>&1 \
     || fail "no reference from the RTL, see $work/ref.log"
 
 # job

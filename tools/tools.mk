@@ -9,3 +9,11 @@ $(SYNTH_DIR)/nts.v: tools/synth.tcl $(wildcard rtl/*.sv) $(SYNTH_SDC) $(wildcard
 	gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E 'FLOW-04[0-2]|PROOF-001' $(SYNTH_DIR)/synth.log || true
 	cat $(SYNTH_DIR)/summary.txt
+
+# the ECO's patched copy, synthesized by the same script from inside the copy
+$(ECO_SYNTH_DIR)/nts.v: tools/synth.tcl $(ECO_SRC)/patched $(SYNTH_SDC) $(PLATFORM_DIR)/platform.mk
+	mkdir -p $(ECO_SYNTH_DIR)
+	cd $(ECO_SRC) && PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) SYNTH_DIR=$(abspath $(ECO_SYNTH_DIR)) SYNTH_SDC=$(abspath $(SYNTH_SDC)) \
+	  gatesyn --run-record $(abspath $(ECO_SYNTH_DIR))/run.json $(abspath tools/synth.tcl) > $(abspath $(ECO_SYNTH_DIR))/synth.log 2>&1 \
+	  || { tail -40 $(abspath $(ECO_SYNTH_DIR))/synth.log; exit 1; }
+	cat $(ECO_SYNTH_DIR)/summary.txt
