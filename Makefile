@@ -8,12 +8,19 @@ TSI_DEPTH ?= 18
 SYNTH_SDC := $(firstword $(wildcard constraints/nts_func.sdc) $(SYNTH_DIR)/clock.sdc)
 export TSI_DEPTH SYNTH_SDC
 
+# release 1.1, an ECO on release 1.0's layout
+ECO_NAME = id_register
+ECO_DIR := $(BUILD)/eco/$(ECO_NAME)
+ECO_SRC := $(ECO_DIR)/src
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+
 .PHONY: all platform synth floorplan place cts route finish views bench signoff early model ci clean
 
 all: finish
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/eco_id_register.mk
 include model/model.mk
 include checks.mk
 
@@ -33,7 +40,8 @@ bench:
 
 # The whole sign-off: every stage from the committed files to GDS, the ECO stage included,
 # the hand-off views, the sign-off command on all its checks, and the project's own
-# scripts. Every part runs even when an earlier one fails, and any failure fails the target.
+# scripts, for release 1.0 and then for release 1.1 under its own configuration. Every
+# part runs even when an earlier one fails, and any failure fails the target.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
 
@@ -43,6 +51,7 @@ signoff: finish views
 	for check in scan-shift xcheck check-layout; do \
 	  $(MAKE) --no-print-directory $$check || { echo "make signoff: $$check failed"; status=1; }; \
 	done; \
+	$(MAKE) --no-print-directory signoff-eco || { echo "make signoff: release 1.1 failed"; status=1; }; \
 	exit $$status
 
 early: $(PNR_DIR)/2_place.def

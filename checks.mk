@@ -24,8 +24,10 @@ scan-shift: $(CHECKS_INPUT)/6_final.v $(CHECKS_INPUT)/scan_chains.txt
 	  --kit-verilog $(KIT_VERILOG) --memories $(MEMORY_MODELS) --testbench tests/scan/scan_tb.sv \
 	  --include tests --work $(CHECKS_DIR)/scan --simulator "$(SIM_GATES)"
 
+XCHECK_RTL ?= $(wildcard rtl/*.sv)
+
 xcheck: $(CHECKS_INPUT)/6_final.v
-	python3 scripts/xcheck.py --rtl $(wildcard rtl/*.sv) --memories $(MEMORY_MODELS) \
+	python3 scripts/xcheck.py --rtl $(XCHECK_RTL) --memories $(MEMORY_MODELS) \
 	  --clock-gate sim/cells/icg_model.sv --testbench tests/xcheck/xcheck_tb.sv --include tests \
 	  --netlist $(CHECKS_INPUT)/6_final.v --kit-verilog $(KIT_VERILOG) --work $(CHECKS_DIR)/xcheck \
 	  --rtl-simulator "$(SIM_RTL)" --gate-simulator "$(SIM_GATES)"

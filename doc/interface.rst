@@ -200,6 +200,7 @@ address   name           access     bits                                        
 0x00C     CREDIT_ERR     RW1C       [15:0] output port P got a credit beyond 8                0
 0x010     DROP_ERR       RW1C       [15:0] input port P dropped a flit for a full queue       0
 0x014     STEP_COUNT     RO         [31:0] syncs that started a slot 0 since ``rst_n``        0
+0x018     ID             RO         [7:0] revision, [12:8] ``TSI_DEPTH`` (release 1.1 on)     see below
 0x020     TABLE_DATA0    RW         [31:0] table word bits [31:0] (slots 4w and 4w+1)         0
 0x024     TABLE_DATA1    RW         [31:0] table word bits [63:32] (slots 4w+2 and 4w+3)      0
 0x028     TABLE_CMD      WO         [7:0] table word w, [11:8] output, [31] 1 write, 0 read   reads 0
@@ -209,12 +210,17 @@ A write of TABLE_CMD with [31] at 1 writes {TABLE_DATA1, TABLE_DATA0} to word w 
 0 it reads that word into TABLE_DATA1 and TABLE_DATA0. The access completes after the SRAM operation. The slot tables
 have no reset and keep their contents through both resets. STEP_COUNT wraps at 2^32.
 
+ID exists from release 1.1. Its bits [7:4] hold the major and [3:0] the minor revision, so it reads 0x11 in [7:0]
+for release 1.1, [12:8] hold the interchange depth ``TSI_DEPTH`` (4 to 20), and [31:13] read 0. Its value is fixed
+by the layout and no reset changes it. In release 1.0, 0x018 is outside the register map. Software reads ID before
+it loads slot tables, because the hold indexes of a table must stay below the depth.
+
 Every access holds ``apb_pready`` low while its request goes to the ``clk`` domain and its acknowledge returns, and the
 number of wait states is not fixed. ``apb_prdata`` is defined only in the cycle that ends a read without error. An
 access ends with ``apb_pslverr`` and changes nothing in these cases:
 
 - an address outside the table above,
-- a write to STEP_COUNT,
+- a write to STEP_COUNT or ID,
 - a read or write of STEP_LEN while run is 1,
 - a write of TABLE_CMD while run is 1 (TABLE_DATA0 and TABLE_DATA1 are plain registers and stay accessible),
 - a write to STEP_LEN of 0 or of more than 1024, taking all 32 bits of ``apb_pwdata``,
@@ -249,7 +255,9 @@ is sampled high again.
 The ``pclk`` copy of ``rst_n`` is a two-flop synchronizer, so it shows the reset from the second or third ``pclk`` edge
 after ``rst_n`` falls until the second or third after it rises. A transfer whose setup phase is sampled at the third
 ``pclk`` edge after ``rst_n`` rises, or later, is served. Within one edge of either boundary a transfer may be served or
-may end with ``apb_pslverr``, but it never hangs. A table write whose SRAM write was done before the reset reached the
+may end with ``apb_pslverr``, but it never hangs. A read that ends without ``apb_pslverr`` returns the value that
+the register held at the ``clk`` edge that accepted the request, also when ``rst_n`` falls before the ``pclk`` side loads
+the result. Release 1.0 misses this rule, because its response registers are cleared by ``rst_n`` (see the README). A table write whose SRAM write was done before the reset reached the
 ``pclk`` side may still end with ``apb_pslverr``, so software reloads a table whose write overlapped a reset.
 
 Let b be the first ``pclk`` edge at which ``presetn`` is sampled low and p the first at which it is sampled high again.

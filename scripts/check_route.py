@@ -4,6 +4,7 @@ import re
 import sys
 
 reports = pathlib.Path(sys.argv[1] if len(sys.argv) > 1 else "build/nts/reports")
+name = sys.argv[2] if len(sys.argv) > 2 else "nts"
 pending_file = pathlib.Path("signoff/pending")
 pending = pending_file.read_text().split() if pending_file.exists() else []
 
@@ -21,10 +22,10 @@ if not setup or not hold:
     sys.exit(f"route: FAIL no worst slack lines in {timing_report}")
 
 failures = []
-if violations and "nts:routing" not in pending:
+if violations and f"{name}:routing" not in pending:
     failures.append(f"{violations} router violations")
 for kind, match in (("setup", setup), ("hold", hold)):
-    if float(match[1]) < 0 and "nts:slack" not in pending:
+    if float(match[1]) < 0 and f"{name}:slack" not in pending:
         failures.append(f"{kind} slack {match[1]} ps")
 
 summary = f"{violations} router violations, setup {setup[1]} ps, hold {hold[1]} ps"

@@ -35,6 +35,11 @@ step floorplan make check-floorplan THREADS="$jobs"
 step route make finish THREADS="$jobs"
 step route-check python3 scripts/check_route.py build/nts/reports
 step equivalence make eq THREADS="$jobs"
+step eco make eco THREADS="$jobs"
+step eco-route-check python3 scripts/check_route.py build/eco/id_register/nts/reports nts_id_register
+step eco-function signoff run signoff/nts_id_register.toml --only lock,design,bench -j "$jobs" --out build/signoff/ci-eco-function
+step eco-equivalence make eq THREADS="$jobs" EQ_NETLIST=build/eco/id_register/nts/6_final.v \
+    EQ_RTL_DIR=build/eco/id_register/src/rtl EQ_SYNTH_DIR=build/eco/id_register/synth
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ] || { echo "failed steps: ${failures[*]}"; exit 1; }
