@@ -23,6 +23,7 @@ include flow/flow.mk
 include flow/eco_id_register.mk
 include model/model.mk
 include checks.mk
+include timing_checks.mk
 
 platform: $(PLATFORM_DIR)/platform.mk
 

@@ -60,6 +60,8 @@ $(ECO_VIEWS_DIR)/nts.lef $(ECO_VIEWS_DIR)/nts.sdc: $(ECO_VIEWS_DIR)/nts_slow.lib
 $(ECO_VIEWS_DIR)/nts.v $(ECO_VIEWS_DIR)/nts.spef $(ECO_VIEWS_DIR)/nts.gds: $(ECO_VIEWS_DIR)/nts.%: $(ECO_PNR_DIR)/6_final.%
 	mkdir -p $(ECO_VIEWS_DIR) && cp $< $@
 
+ECO_FLAT_RUN = $(BUILD)/signoff/nts_$(ECO_NAME)
+
 ECO_COMMITTED_VIEWS = views/$(ECO_NAME)/nts.lef views/$(ECO_NAME)/nts_slow.lib views/$(ECO_NAME)/nts_fast.lib
 
 eco-committed-views: $(ECO_COMMITTED_VIEWS)
@@ -71,7 +73,7 @@ $(ECO_COMMITTED_VIEWS): views/$(ECO_NAME)/%: $(ECO_VIEWS_DIR)/%
 eco-checks: eco $(ECO_SRC)/patched
 	@status=0; \
 	for check in scan-shift xcheck check-layout; do \
-	  $(MAKE) --no-print-directory $$check PNR_DIR=$(ECO_PNR_DIR) CHECKS_DIR=$(ECO_DIR)/checks \
+	  $(MAKE) --no-print-directory $$check PNR_DIR=$(ECO_PNR_DIR) CHECKS_DIR=$(ECO_DIR)/checks FLAT_RUN=$(ECO_FLAT_RUN) \
 	    XCHECK_RTL="$$(ls $(ECO_SRC)/rtl/*.sv) sim/cells/tie_models.sv" || { echo "make eco-checks: $$check failed"; status=1; }; \
 	done; \
 	exit $$status

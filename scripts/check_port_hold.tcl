@@ -4,9 +4,9 @@ foreach lib $FAST_LIB_FILES {
   read_liberty $lib
 }
 read_db $::env(CHECK_DB)
+read_spef $::env(CHECK_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-source $SET_RC_TCL
 read_spef $::env(CHECK_SPEF)
 set_propagated_clock [all_clocks]
 
@@ -16,6 +16,17 @@ proc fail {message} {
   puts "FAIL $message"
   lappend ::failures $message
 }
+
+# extraction
+# The SPEF is read ahead of the SDC, as sign-off reads it, so that the reference registers
+# are chosen on the extracted clock tree, and again after it, because the SDC's loads do
+# not reach nets whose reduced model was built meanwhile. The flow's extraction reads the
+# port wires lighter than sign-off's, so with it the gap measured on release 1.0 is printed.
+set gap [dict create]
+if {[info exists ::env(CHECK_EXTRACTION_GAP)]} {
+  set gap $::env(CHECK_EXTRACTION_GAP)
+}
+puts "extraction: $::env(CHECK_EXTRACTION)"
 
 # port hold margin at the fast corner
 # The chip's clock branch to a neighbour's register is balanced to the mean arrival
@@ -43,23 +54,29 @@ foreach {clock inputs outputs} $port_groups {
   }
   set mean [expr {$total / $sinks}]
   set margin [expr {0.05 * $mean}]
-  set paths [concat \
-    [find_timing_paths -path_delay min -from [get_ports $inputs] -group_path_count 1] \
-    [find_timing_paths -path_delay min -to [get_ports $outputs] -group_path_count 1]]
-  if {[llength $paths] == 0} {
+
+  # Each search is read before the next one, because openroad frees the paths of a search
+  # when another starts and crashes on their properties.
+  set worst ""
+  foreach {option ports} [list -from [get_ports $inputs] -to [get_ports $outputs]] {
+    foreach path [find_timing_paths -path_delay min $option $ports -group_path_count 1] {
+      set slack [get_property $path slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+        set worst_end [get_full_name [get_property $path endpoint]]
+      }
+    }
+  }
+  if {$worst eq ""} {
     fail "no $clock port path timed for hold"
     continue
   }
-  set worst ""
-  foreach path $paths {
-    set slack [get_property $path slack]
-    if {$worst eq "" || $slack < $worst} {
-      set worst $slack
-      set worst_end [get_full_name [get_property $path endpoint]]
-    }
+  set note ""
+  if {[dict exists $gap $clock]} {
+    set note [format ", %.1f ps above sign-off's extraction on release 1.0" [dict get $gap $clock]]
   }
-  puts [format "%s port hold: worst %.1f ps at %s, mean arrival %.1f ps, margin %.1f ps (5%% of the mean)" \
-    $clock $worst $worst_end $mean $margin]
+  puts [format "%s port hold: worst %.1f ps at %s%s, mean arrival %.1f ps, margin %.1f ps (5%% of the mean)" \
+    $clock $worst $worst_end $note $mean $margin]
   if {$worst < $margin} {
     fail [format "%s port hold slack %.1f ps below 5%% of the mean arrival (%.1f ps)" $clock $worst $margin]
   }

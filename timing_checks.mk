@@ -1,0 +1,43 @@
+TIMING_CHECKS_DIR = $(BUILD)/timing_checks
+TIMING_TOOL = $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
+CORNER_slow = SS
+CORNER_fast = FF
+
+.PHONY: output-reading capture-timing
+
+# Both read sign-off's layout and extraction (FLAT_RUN), which $(PNR) cannot open, so openroad
+# runs them. Each corner is a session of its own, as in sign-off, because the reference registers
+# differ between corners. make -j2 THREADS=4 runs the two corners side by side.
+
+# output slacks with the opposite reference arrival
+output-reading: scripts/output_table.py $(TIMING_CHECKS_DIR)/reading_slow.txt $(TIMING_CHECKS_DIR)/reading_fast.txt
+	python3 scripts/output_table.py $(filter %.txt,$^) > $(TIMING_CHECKS_DIR)/output_reading.txt; \
+	status=$$?; cat $(TIMING_CHECKS_DIR)/output_reading.txt; exit $$status
+
+$(TIMING_CHECKS_DIR)/reading_slow.txt: $(FLAT_RUN)/parasitics/SS.spef
+$(TIMING_CHECKS_DIR)/reading_fast.txt: $(FLAT_RUN)/parasitics/FF.spef
+$(TIMING_CHECKS_DIR)/reading_%.txt: scripts/output_reading.tcl constraints/nts_func.sdc constraints/nts_common.sdc \
+	$(FLAT_RUN)/layout/final.odb $(FLAT_RUN)/report.json
+	mkdir -p $(TIMING_CHECKS_DIR) && PLATFORM_DIR=$(PLATFORM_DIR) READING_CORNER=$* READING_ODB=$(FLAT_RUN)/layout/final.odb \
+		READING_SPEF=$(FLAT_RUN)/parasitics/$(CORNER_$*).spef READING_OUT=$@ SDC_FILE=constraints/nts_func.sdc \
+		$(TIMING_TOOL) scripts/output_reading.tcl > $(TIMING_CHECKS_DIR)/reading_$*.log 2>&1 \
+		|| { tail -n 20 $(TIMING_CHECKS_DIR)/reading_$*.log; exit 1; }
+
+# scan capture mode at both corners
+# A capture miss is listed with its figure and does not fail the target, which fails only when a
+# corner cannot be timed.
+capture-timing: $(TIMING_CHECKS_DIR)/capture_slow.txt $(TIMING_CHECKS_DIR)/capture_fast.txt
+	@for result in $^; do \
+	  grep '^worst' $$result; \
+	  grep '^miss' $$result | head -n 20; \
+	  grep '^CAPTURE' $$result || { echo "CAPTURE FAIL: no verdict in $$result"; exit 1; }; \
+	done
+
+$(TIMING_CHECKS_DIR)/capture_slow.txt: $(FLAT_RUN)/parasitics/SS.spef
+$(TIMING_CHECKS_DIR)/capture_fast.txt: $(FLAT_RUN)/parasitics/FF.spef
+$(TIMING_CHECKS_DIR)/capture_%.txt: scripts/check_capture.tcl constraints/nts_capture.sdc constraints/nts_common.sdc \
+	$(FLAT_RUN)/layout/final.odb $(FLAT_RUN)/report.json
+	mkdir -p $(TIMING_CHECKS_DIR) && PLATFORM_DIR=$(PLATFORM_DIR) CAPTURE_CORNER=$* CAPTURE_ODB=$(FLAT_RUN)/layout/final.odb \
+		CAPTURE_SPEF=$(FLAT_RUN)/parasitics/$(CORNER_$*).spef CAPTURE_SDC=constraints/nts_capture.sdc CAPTURE_OUT=$@ \
+		$(TIMING_TOOL) scripts/check_capture.tcl > $(TIMING_CHECKS_DIR)/capture_$*.log 2>&1 \
+		|| { tail -n 20 $(TIMING_CHECKS_DIR)/capture_$*.log; exit 1; }
