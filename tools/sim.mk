@@ -1,5 +1,11 @@
 SIM_BUILD := $(BUILD)/tb
-SIM_FILES = $(wildcard rtl/*.sv) $(wildcard sim/models/*.sv) sim/cells/icg_model.sv $(wildcard tb/*.sv)
+SIM_RTL_DIR ?= rtl
+SIM_TB_DIR ?= tb
+SIM_CELLS ?= sim/cells/icg_model.sv
+SIM_DEFINES ?=
+BENCH_DESIGN ?= design.json
+SIM_FILES = $(wildcard $(SIM_RTL_DIR)/*.sv) $(wildcard sim/models/*.sv) $(SIM_CELLS) $(wildcard $(SIM_TB_DIR)/*.sv)
+SIM_DEFINE_FLAGS = $(addprefix -D ,$(SIM_DEFINES))
 SIM_TESTS := workload latency full_static packet_flows packet_cases static_cases step_sync regs reset_switch reset_apb
 SIM_PERIOD_NS ?= 0.714
 SIM_SEED ?= 1
@@ -54,8 +60,8 @@ DEPTH_EXTRA_RUNS := +test=full_step +seed=1
 
 bench-depth: $(SIM_BUILD)/files.f
 	@mkdir -p $(DEPTH_BUILD); \
-	python3 -c 'import json, sys; runs = json.load(open("design.json"))["bench"]["plusargs"]; runs or sys.exit("design.json lists no bench run"); print("\n".join(runs))' \
-	  > $(DEPTH_BUILD)/runs.txt || { echo "bench-depth: no run list from design.json"; exit 1; }; \
+	python3 -c 'import json, sys; runs = json.load(open("$(BENCH_DESIGN)"))["bench"]["plusargs"]; runs or sys.exit("$(BENCH_DESIGN) lists no bench run"); print("\n".join(runs))' \
+	  > $(DEPTH_BUILD)/runs.txt || { echo "bench-depth: no run list from $(BENCH_DESIGN)"; exit 1; }; \
 	echo '$(DEPTH_EXTRA_RUNS)' >> $(DEPTH_BUILD)/runs.txt; \
 	summary=$(DEPTH_BUILD)/summary.txt; : > $$summary; \
 	passed=0; failed=0; \
@@ -66,7 +72,7 @@ bench-depth: $(SIM_BUILD)/files.f
 	    name=$$(echo $$args | sed 's/^+//; s/ +/,/g'); \
 	    log=$(DEPTH_BUILD)/$$depth/$$name.log; \
 	    start=$$(date +%s.%N); \
-	    poppy sim -f $< -D NTS_TSI_DEPTH=$$depth --top nts_tb --timescale 1ns/1ps --seed $(SIM_SEED) \
+	    poppy sim -f $< $(SIM_DEFINE_FLAGS) -D NTS_TSI_DEPTH=$$depth --top nts_tb --timescale 1ns/1ps --seed $(SIM_SEED) \
 	      --threads $(THREADS) --build-threads $(THREADS) $$args +period_ns=$(SIM_PERIOD_NS) < /dev/null > $$log 2>&1; \
 	    status=$$?; \
 	    seconds=$$(echo "$$start $$(date +%s.%N)" | awk '{printf "%.1f", $$2 - $$1}'); \
@@ -82,3 +88,25 @@ bench-depth: $(SIM_BUILD)/files.f
 	done; \
 	echo "bench-depth: $$passed passed, $$failed failed" | tee -a $$summary; \
 	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+
+# Release 1.1's bench at each depth, on its patched copy.
+.PHONY: eco-bench-depth reset-read-1.0
+
+eco-bench-depth: $(ECO_SRC)/patched
+	$(MAKE) --no-print-directory bench-depth SIM_RTL_DIR=$(ECO_SRC)/rtl SIM_TB_DIR=$(ECO_SRC)/tb \
+	  SIM_CELLS="sim/cells/icg_model.sv sim/cells/tie_models.sv" SIM_DEFINES=NTS_ID_REGISTER \
+	  BENCH_DESIGN=eco/$(ECO_NAME)/design.json SIM_BUILD=$(ECO_DIR)/tb
+
+# Release 1.1's test=reset_read on release 1.0's RTL. It fails there, because release 1.0
+# clears its response registers with rst_n, and stays as the record of that miss.
+reset-read-1.0: $(ECO_SRC)/patched
+	@mkdir -p $(ECO_DIR)/tb_1.0; log=$(ECO_DIR)/tb_1.0/reset_read.log; \
+	poppy sim $(wildcard rtl/*.sv) $(wildcard sim/models/*.sv) sim/cells/icg_model.sv $(wildcard $(ECO_SRC)/tb/*.sv) \
+	  --top nts_tb --timescale 1ns/1ps --seed $(SIM_SEED) --threads $(THREADS) \
+	  +test=reset_read +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; status=$$?; \
+	grep -E '^FIGURE|BENCH' $$log | head -n 8; \
+	if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH ERROR\|BENCH FAIL' $$log; then \
+	  echo "pass  reset_read on release 1.0"; \
+	else \
+	  echo "FAIL  reset_read on release 1.0 (see $$log)"; exit 1; \
+	fi
