@@ -21,6 +21,7 @@ all: finish
 include tools/tools.mk
 include flow/flow.mk
 include flow/eco_id_register.mk
+include flow/eco_sample_fix.mk
 include model/model.mk
 include checks.mk
 include timing_checks.mk

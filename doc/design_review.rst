@@ -2,7 +2,7 @@ Luing-NTS design review
 =======================
 
 The plan was reviewed twice before design work, each time from the requirements and the plan alone, by working concrete
-cases through it. Findings R1 to R10 come from the first review and S1 to S6 from the second. Every finding was accepted
+cases through it. Findings R1 to R10 come from the first review and S1 to S6 from the second, and E1 to E4 from the review of the release 1.1 ECO below. Every finding was accepted
 and the specification was changed for it, and no requirement was eased. Names of the form ``test=NAME`` are runs of the
 testbench, and ``make model`` runs the Murphi models (``model/credit.m`` and ``model/nomination.m``).
 
@@ -131,6 +131,47 @@ testbench, and ``make model`` runs the Murphi models (``model/credit.m`` and ``m
        sent as a static word in the first step.
      - Every interchange valid bit is cleared in every cycle in which run is 0.
      - ``test=static_cases`` (words of an old schedule never leave after a reload)
+
+The plan for release 1.1, a functional ECO on release 1.0's routed layout, was reviewed in the same way from the
+requirements, the plan and release 1.0 itself. Findings E1 to E4 were accepted and the specification was changed for
+each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - E1
+     - high
+     - Spare scan flip-flops would sit off every chain and clock tree. A tied clock pin leaves an unclocked register in
+       both modes, and ``make scan-shift`` would count 24,113 plus the spares against the 24,113 of the chain list.
+     - The spares are gates, buffers and tie cells only. A fix that needs a register is not a metal-only fix.
+     - the release 1.1 sign-off (constrained, frozen clock_tree), ``make eco-checks`` (scan-shift on the ECO layout)
+   * - E2
+     - high
+     - The frozen placement ("no start cell moved or removed") contradicted the removal of the old response cone's dead
+       gates, so the frozen check would fail on every removed gate.
+     - The 103 dead gates stay in place, cut from their nets with their inputs tied, as spares. Nothing is removed, so
+       the frozen table needs no exception and the goal on removed cells is 0.
+     - the release 1.1 sign-off (frozen, goals ``cells_removed`` and ``cells_moved`` at 0)
+   * - E3
+     - medium
+     - A read whose response was loaded and acknowledged just before ``rst_n`` reached the register file had its response
+       registers cleared while the ``pclk`` copy of the reset was still 0, so the access ended without error and returned
+       0. STEP_LEN could read 0, and the ID register revision 0.0.
+     - The response registers have no reset and load only at accept.
+     - ``test=reset_read`` on the patched RTL, and ``make reset-read-1.0``, where release 1.0 returns 0 for 13 of 127
+       offsets (listed in the README)
+   * - E4
+     - medium
+     - Spare spacing taken from the reach of a whole ``clk`` cycle allowed about 780 um, more than the core, while the
+       paths that a fix touches have +22 ps (SRAM inputs) to about 90 ps (centre column).
+     - The spacing follows the slack nearby, 25 um in the port regions and 100 um in the centre column.
+     - ``make eco-sample-fix`` (one status bit inverted with a spare inverter, timed at SS)
 
 The recomputed budgets that held are derived in the specification: the area at 56% utilization, the macros' fit and the
 pin channels beside the centre column, the crossbar tracks, the 270 um wire stage, stage 4 and the credit loop, the

@@ -67,8 +67,26 @@ Port timing
 Every budget is the delay outside the block, given against the mean clock arrival at the port registers. Every rx input
 goes straight into a flip-flop and every tx output comes straight from one. Sign-off drives every input with
 ``BUFx2_ASAP7_75t_L`` and loads every output with 10 fF. Hold is signed off with a minimum delay of 0 outside every port
-that has a budget, against the same mean. The narrowest port hold margin of run 9 was 19.6 ps at FF, at the APB inputs, against the 8.3 ps (``clk``) and 3.9 ps
-(``pclk``) that 5% of the mean arrival asks for.
+that has a budget, against the same mean. The narrowest port hold margins of release 1.0 on sign-off's layout and
+extraction (``make check-port-hold``) are 19.7 ps (``clk``) and 19.6 ps (``pclk``, the APB inputs) at FF, against the
+8.3 ps and 3.9 ps that 5% of the mean arrival asks for.
+
+Sign-off times output setup against the reference port register's late clock arrival and output hold against its
+early one. The opposite reading, setup against the early arrival and hold against the late one, is stricter by the
+spread between them: 44.3 ps for ``clk`` and 18.4 ps for ``pclk`` at SS, 25.2 ps and 11.9 ps at FF. ``make
+output-reading`` gives every output group's slack both ways. On release 1.0 every group meets under the opposite
+reading too, and the chip can take these worst figures when it balances its own tree against the block's.
+
+=================== ====================== ========================== ==========================
+outputs             setup at SS (ps)       hold at SS (ps)            hold at FF (ps)
+                    sign-off / opposite    sign-off / opposite        sign-off / opposite
+=================== ====================== ========================== ==========================
+cluster ports       127.3 / 83.0           113.1 / 68.7               53.2 / 27.9
+                    (cluster00)            (cluster08)                (cluster08)
+link ports          136.8 / 92.5           116.9 / 72.6               55.2 / 29.9
+                    (link13)               (link14)                   (link14)
+APB outputs         1795.5 / 1777.2        123.1 / 104.8              60.3 / 48.4
+=================== ====================== ========================== ==========================
 
 ================================== =========== ===================================== =================================
 ports                              clock       ``func``                              ``shift``
@@ -235,3 +253,13 @@ the instance), and not its check arcs. So timed, against the flat sign-off figur
 group is within 9 ps at SS and FF, and the largest gaps are pessimistic (``runs/views.rst``, section Cause traced).
 Without that derate the models read the outputs up to 32.8 ps optimistic in setup and 23.6 ps in hold at SS, and
 13.4 ps in hold at FF.
+
+Release 1.1
+-----------
+
+Release 1.1 has the same pins, outline, clock trees and port timing as release 1.0, and adds the read-only ID
+register at 0x018, from which software reads the revision (0x11) and ``TSI_DEPTH`` before it loads slot tables. Its
+views are built by ``make eco-views`` into ``build/eco/id_register/nts/views`` and committed in
+``views/id_register/``. The revision can be changed later in metal only, and spare gates stand every 25 um in the port
+regions and every 100 um in the centre column for metal-only fixes, as the specification's section on release 1.1
+describes.

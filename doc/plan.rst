@@ -317,6 +317,14 @@ gate passes the clock through its test enable, which is ``scan_en``.
 
 Clock gates enable the interchange words, the queue pointers, the slot entry registers and the APB registers.
 
+In capture, ``scan_en`` is 0 and ``test_mode`` is 1. Every flip-flop takes its functional input, the clock gates follow
+their functional enables, and ``rst_n`` and ``presetn`` bypass the reset synchronizers. Functional timing never selects
+the bypass and shift timing holds every clock gate open, so capture is timed on its own by ``make capture-timing``, with
+both clocks at 10 ns and the shift mode's port budgets, at SS and FF on a sign-off run's layout and extraction. No mode
+times the clock-domain crossings for hold, so a capture that pulses both clocks must mask what the synchronizers' first
+stages and the held APB request and response registers capture. On release 1.0 capture gave setup +109.1 ps at SS and
+hold +2.6 ps at FF (``presetn`` through the bypass), equal to the shift mode's figures within 0.1 ps.
+
 Seven-layer platform
 --------------------
 
@@ -638,3 +646,76 @@ starting utilization of the synthesized and scanned design. The next smaller ste
 tried at depth 18 (runs 7a and 7b): global routing ended with 13 times the overflow of the larger core, concentrated in the
 channel west of the centre column, and detailed routing left 51 violations there. The floorplan now states the outline
 as fixed numbers, and prints the starting utilization that the design gives.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the ID register (see the interface specification) and spare cells for later metal-only fixes, as a
+functional ECO on release 1.0's routed layout. Release 1.0's RTL, testbench and scripts are unchanged, so ``make``
+still rebuilds release 1.0 exactly, and ``make eco`` builds release 1.1 on it.
+
+================================ ===================================================================================
+step                             what is done
+================================ ===================================================================================
+patched copy                     ``eco/id_register/rtl.patch`` and ``tb.patch`` applied to copies of ``rtl/`` and
+                                 ``tb/`` under the build
+synthesis                        the same synthesis script on the patched copy
+cone transfer                    ``scripts/eco_cone.py`` takes the fan-in cones of ``response_data``,
+                                 ``response_error`` and the response clock gate's enable from the new netlist (230
+                                 cells, register and port names matched) and lists the old cone's gates that nothing
+                                 else reads (103)
+layout                           ``flow/eco_id_register.tcl`` on release 1.0's final database: the new cone in, the
+                                 old cone's gates cut and tied as spares, revision and spare ties, spare groups, the
+                                 cone alone repaired and legalized with every start cell locked, touched nets
+                                 rerouted, fill
+finish and views                 the release 1.0 scripts on the ECO folder, views in ``views/id_register/``
+================================ ===================================================================================
+
+The ECO leaves the floorplan, the power grid, the clock trees and the scan chains as they are. The response path is
+the only logic that changes. Its registers have no reset and load only at accept, so a read that ends without error
+returns the value that the register held at accept, also across ``rst_n``.
+
+Revision bits
+~~~~~~~~~~~~~
+
+Each of the eight revision bits comes from a tie cell of its own, ``u_apb.u_register_file.u_revision.g_bit[i]``, and a
+tie cell of the other polarity, ``spare_revision_i``, stands beside it with its output open. A later revision moves
+bit i's net from one tie's output pin to the other's, which changes metal and vias only.
+
+Spare cells
+~~~~~~~~~~~
+
+A metal-only fix reconnects cells that are already placed, so spares must be near the logic that a fix touches. A spare
+d um away adds about 2d of wire, about 0.42 ps/um when repeated on M6 at the slow corner. Near the port registers and
+the SRAM inputs, where release 1.0 has +22 ps, 25 um of spacing costs about 21 ps. In the centre column, with about
+90 ps, 100 um costs about 84 ps.
+
+==================================== =======================================================================
+item                                 value
+==================================== =======================================================================
+group                                NAND2x1, NOR2x1, INVx2, AOI21x1, OAI21x1, AO22x1 (a 2:1 multiplexer with
+                                     the inverter), XOR2x1, BUFx4, and a TIELOx1 that ties every input
+spacing                              25 um along x over the port regions, one group in every 25 um of each
+                                     macro-free span across y, and 100 um in the centre column
+groups                               60 (540 cells), placed in free sites by the legalizer
+other spares                         8 revision ties, the old response cone's 103 gates on 7 ties
+flip-flops                           none, because a spare flip-flop off the chains breaks the chain count and
+                                     one with a tied clock is an unclocked register
+protection                           dont_touch, inputs tied, outputs open
+==================================== =======================================================================
+
+``make eco-sample-fix`` shows that the plan serves. On a scratch copy of the ECO layout it inverts STATUS bit 0
+(``late_sync``) on its read path with the nearest spare inverter, ``spare_11_2``, 0.62 um from the register, by
+changing three nets and routing them again. No cell moves or changes, the router leaves no violation, and the bit's
+path to ``response_data[0]`` has +367.9 ps of setup slack at SS (+367.4 ps before), while the design's worst setup
+and hold slack stay at +9.12 ps and +7.86 ps in the flow's own timing. The scratch copy is not part of release 1.1.
+
+Frozen layout and goals
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off configuration ``signoff/nts_id_register.toml`` includes the same limits as release 1.0 and keeps ports,
+pins, pin order, outline, clock tree and placement of release 1.0's routed layout. No cell is removed or moved, and no
+spare is a flip-flop, so no exception is needed. The goals bound the frozen figures by the plan's count: 0 cells moved,
+removed or resized, at most 900 cells added (230 cone cells, some repair buffers, 540 spares and 15 ties, about 790)
+and at most 800 nets rerouted (the cone's 230 nets, the nets of the cone's leaves and of the cut gates, and the 67
+spare tie nets, about 700).

@@ -69,6 +69,13 @@ eco-committed-views: $(ECO_COMMITTED_VIEWS)
 $(ECO_COMMITTED_VIEWS): views/$(ECO_NAME)/%: $(ECO_VIEWS_DIR)/%
 	mkdir -p views/$(ECO_NAME) && cp $< $@
 
+# release 1.1's committed views read back against its own sign-off run
+.PHONY: eco-read-views
+
+eco-read-views:
+	$(MAKE) --no-print-directory read-views FLAT_RUN=$(ECO_FLAT_RUN) READ_VIEWS_DIR=$(ECO_DIR)/read_views \
+	  READ_VIEWS_FROM=views/$(ECO_NAME)
+
 # the project's own checks on the ECO layout, with the patched RTL for the four-state run
 eco-checks: eco $(ECO_SRC)/patched
 	@status=0; \

@@ -106,13 +106,16 @@ $(COMMITTED_VIEWS): views/%: $(VIEWS_DIR)/%
 
 # the views read back as the top reads them, against the flat sign-off of the same layout
 FLAT_RUN ?= $(BUILD)/signoff/nts
-READ_VIEWS_DIR = $(BUILD)/read_views
+READ_VIEWS_DIR ?= $(BUILD)/read_views
 CORE_SIZE = 475.20x118.80
 KIT_BUFFERS = $(PLATFORM_DIR)/lib/asap7sc7p5t_INVBUF_LVT
 
+READ_VIEWS_FROM ?= views
+
 read-views: scripts/read_views.py scripts/lef_abstract.py $(READ_VIEWS_DIR)/reference_slow.txt \
 	$(READ_VIEWS_DIR)/reference_fast.txt
-	python3 scripts/read_views.py --lef views/nts.lef --lib slow=views/nts_slow.lib --lib fast=views/nts_fast.lib \
+	python3 scripts/read_views.py --lef $(READ_VIEWS_FROM)/nts.lef --lib slow=$(READ_VIEWS_FROM)/nts_slow.lib \
+		--lib fast=$(READ_VIEWS_FROM)/nts_fast.lib \
 		--kit-lib slow=$(KIT_BUFFERS)_SS_nldm_220122.lib --kit-lib fast=$(KIT_BUFFERS)_FF_nldm_220122.lib \
 		--reference slow=$(READ_VIEWS_DIR)/reference_slow.txt --reference fast=$(READ_VIEWS_DIR)/reference_fast.txt \
 		--flat $(FLAT_RUN)/timing/func --core $(CORE_SIZE) --work $(READ_VIEWS_DIR)

@@ -68,6 +68,57 @@ lassign [ord::get_die_area] die_left die_bottom die_right die_top
 set ruler_y [expr {$die_bottom + 0.9 * ($die_top - $die_bottom)}]
 gui::add_ruler $column_left $ruler_y $column_right $ruler_y "" "" 1
 
+# release 1.1 cells
+# A cell is a pixel or two wide at this scale, so each one marked also gets a label
+# drawn as a dot, with a larger dark dot under it to stand out on any density.
+if {[info exists ::env(PICTURE_MARK_ECO)] && $::env(PICTURE_MARK_ECO)} {
+  set group {new 1 spare 4}
+  set colour {new white spare magenta}
+  set counts {new 0 spare 0}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[string match eco_* $name] || [string match u_apb.u_register_file.u_revision.* $name]} {
+      set kind new
+    } elseif {[string match spare_* $name]} {
+      set kind spare
+    } else {
+      set inputs 0
+      set tied 0
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr inputs
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [string match spare_*_low [$net getName]]} {
+            incr tied
+          }
+        }
+      }
+      if {$inputs == 0 || $tied < $inputs} {
+        continue
+      }
+      set kind spare
+    }
+    gui::highlight_inst $name [dict get $group $kind]
+    set box [$inst getBBox]
+    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    add_label -position [list $x $y] -color black -size 9 "\u25cf"
+    add_label -position [list $x $y] -color [dict get $colour $kind] -size 6 "\u25cf"
+    dict incr counts $kind
+  }
+  puts "picture: [dict get $counts new] new cells and [dict get $counts spare] spare cells marked"
+
+  # key under the density legend
+  lassign [ord::get_die_area] die_left die_bottom die_right die_top
+  set key_x [expr {$die_right + 8 * $bin}]
+  set key_y [expr {$die_bottom + 0.2 * ($die_top - $die_bottom)}]
+  add_label -position [list $key_x $key_y] -anchor "left center" -color white -size 9 "\u25cf new"
+  add_label -position [list $key_x [expr {$key_y - 7 * $bin}]] -anchor "left center" -color magenta -size 9 "\u25cf spare"
+  if {[dict get $counts new] == 0 || [dict get $counts spare] == 0} {
+    error "no release 1.1 cells found in $def_file"
+  }
+}
+
 # Four pixels a bin keep the bins whole. The picture is 1000 pixels wide, so it runs
 # past the east edge and the legend stays off the macros.
 set resolution [expr {$bin / 4}]
