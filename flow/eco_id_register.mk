@@ -81,7 +81,7 @@ eco-checks: eco $(ECO_SRC)/patched
 	@status=0; \
 	for check in scan-shift xcheck check-layout; do \
 	  $(MAKE) --no-print-directory $$check PNR_DIR=$(ECO_PNR_DIR) CHECKS_DIR=$(ECO_DIR)/checks FLAT_RUN=$(ECO_FLAT_RUN) \
-	    XCHECK_RTL="$$(ls $(ECO_SRC)/rtl/*.sv) sim/cells/tie_models.sv" || { echo "make eco-checks: $$check failed"; status=1; }; \
+	    XCHECK_RTL='$(ECO_SRC)/rtl/*.sv sim/cells/tie_models.sv' || { echo "make eco-checks: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
 

@@ -17,3 +17,23 @@ nts,setup_slack_ns,0.02202
 nts,synth_cells,85001
 nts,timed_endpoints,103056
 nts,wire_length_um,1.09588e+06
+nts_id_register,bench_packet_fill_pct,85.361
+nts_id_register,bench_packet_flow_words_per_cycle,1
+nts_id_register,bench_port_words_per_cycle,1
+nts_id_register,bench_reset_read_offsets,254
+nts_id_register,bench_reset_read_wrong_values,0
+nts_id_register,bench_static_latency_cycles,6
+nts_id_register,bench_static_moved_words,0
+nts_id_register,cell_area_um2,17999.8
+nts_id_register,core_area_um2,56453.8
+nts_id_register,die_area_um2,59038.5
+nts_id_register,excepted_endpoints,800
+nts_id_register,exceptions,14
+nts_id_register,hold_slack_ns,0.002344
+nts_id_register,max_delays_ns,0.714
+nts_id_register,period_ns,0.714
+nts_id_register,power_mw,337.566
+nts_id_register,setup_slack_ns,0.02213
+nts_id_register,synth_cells,84727
+nts_id_register,timed_endpoints,103056
+nts_id_register,wire_length_um,1.10235e+06
