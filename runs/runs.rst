@@ -23,6 +23,7 @@ run   commit    stage      WNS (ps)  TNS (ps)     hold (ps)  ovfl   DRC      cel
 9     2f08ab4   sign-off   +22.0     0.0          +2.6       0      0        116k  17,925    `Closure`_
 10    5c4b92f   sign-off   +22.0     0.0          +2.6       0      0        116k  17,925    `Release 1.0`_
 11    5c4b92f   release    +22.0     0.0          +2.6       0      0        116k  17,925    `Release 1.0`_
+12    6a03c24   sign-off   +22.1     0.0          +2.3       0      0        117k  18,000    `Release 1.1`_
 ===== ========= ========== ========= ============ ========== ====== ======== ===== ========= ======================================
 
 Cells after placement count taps, tie cells and repair buffers; a dash marks a figure that was not kept.
@@ -40,3 +41,4 @@ judges the build of the row above it with the release bars.
 .. _Whole sign-off and RTL freeze: freeze.rst
 .. _Closure: closure.rst
 .. _Release 1.0: release.rst
+.. _Release 1.1: release_1_1.rst
