@@ -2,6 +2,8 @@ include tools/checks_tools.mk
 
 CHECKS_DIR := $(BUILD)/checks
 CHECKS_INPUT := $(CHECKS_DIR)/input
+# the layout folder that the checks copy from; release 1.1 names its own here
+CHECKS_FROM ?= $(PNR_DIR)
 KIT_VERILOG ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 KIT_LAYERS ?= $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
 PYTHON_EXE ?= python3
@@ -15,7 +17,7 @@ MEMORY_MODELS := sim/models/fakeram_256x64.sv sim/models/fakeregfile_128x64.sv
 # brings the layout up to date first, as make signoff does.
 $(CHECKS_INPUT)/%: FORCE
 	mkdir -p $(CHECKS_INPUT)
-	cp -p $(PNR_DIR)/$* $@
+	cp -p $(CHECKS_FROM)/$* $@
 
 $(CHECKS_INPUT)/signoff/%: FORCE
 	mkdir -p $(dir $@)
@@ -68,7 +70,7 @@ check-port-hold: PORT_HOLD_TOOL = $(OPENROAD) -no_init -no_splash -exit -threads
 else
 check-port-hold: $(CHECKS_INPUT)/6_final.odb $(CHECKS_INPUT)/6_final.spef
 check-port-hold: PORT_HOLD_ENV = CHECK_DB=$(CHECKS_INPUT)/6_final.odb CHECK_SPEF=$(CHECKS_INPUT)/6_final.spef \
-  CHECK_EXTRACTION="flow $(PNR_DIR)/6_final.spef" CHECK_EXTRACTION_GAP="$(FLOW_EXTRACTION_GAP)"
+  CHECK_EXTRACTION="flow $(CHECKS_FROM)/6_final.spef" CHECK_EXTRACTION_GAP="$(FLOW_EXTRACTION_GAP)"
 check-port-hold: PORT_HOLD_TOOL = $(PNR)
 endif
 

@@ -70,17 +70,22 @@ $(ECO_COMMITTED_VIEWS): views/$(ECO_NAME)/%: $(ECO_VIEWS_DIR)/%
 	mkdir -p views/$(ECO_NAME) && cp $< $@
 
 # release 1.1's committed views read back against its own sign-off run
-.PHONY: eco-read-views
+.PHONY: eco-read-views eco-timing
 
 eco-read-views:
 	$(MAKE) --no-print-directory read-views FLAT_RUN=$(ECO_FLAT_RUN) READ_VIEWS_DIR=$(ECO_DIR)/read_views \
 	  READ_VIEWS_FROM=views/$(ECO_NAME)
 
+# output reading and capture mode on release 1.1's sign-off run
+eco-timing:
+	$(MAKE) --no-print-directory output-reading capture-timing FLAT_RUN=$(ECO_FLAT_RUN) \
+	  TIMING_CHECKS_DIR=$(ECO_DIR)/timing_checks
+
 # the project's own checks on the ECO layout, with the patched RTL for the four-state run
 eco-checks: eco $(ECO_SRC)/patched
 	@status=0; \
 	for check in scan-shift xcheck check-layout; do \
-	  $(MAKE) --no-print-directory $$check PNR_DIR=$(ECO_PNR_DIR) CHECKS_DIR=$(ECO_DIR)/checks FLAT_RUN=$(ECO_FLAT_RUN) \
+	  $(MAKE) --no-print-directory $$check CHECKS_FROM=$(ECO_PNR_DIR) CHECKS_DIR=$(ECO_DIR)/checks FLAT_RUN=$(ECO_FLAT_RUN) \
 	    XCHECK_RTL='$(ECO_SRC)/rtl/*.sv sim/cells/tie_models.sv' || { echo "make eco-checks: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
@@ -89,5 +94,7 @@ eco-checks: eco $(ECO_SRC)/patched
 signoff-eco: eco eco-views
 	@status=0; \
 	signoff run signoff/nts_$(ECO_NAME).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
+	for target in eco-checks eco-timing eco-read-views; do \
+	  $(MAKE) --no-print-directory $$target || { echo "make signoff-eco: $$target failed"; status=1; }; \
+	done; \
 	exit $$status
