@@ -257,9 +257,33 @@ Without that derate the models read the outputs up to 32.8 ps optimistic in setu
 Release 1.1
 -----------
 
-Release 1.1 has the same pins, outline, clock trees and port timing as release 1.0, and adds the read-only ID
+Release 1.1 has the same pins, outline and clock trees as release 1.0, and adds the read-only ID
 register at 0x018, from which software reads the revision (0x11) and ``TSI_DEPTH`` before it loads slot tables. Its
 views are built by ``make eco-views`` into ``build/eco/id_register/nts/views`` and committed in
 ``views/id_register/``. The revision can be changed later in metal only, and spare gates stand every 25 um in the port
 regions and every 100 um in the centre column for metal-only fixes, as the specification's section on release 1.1
 describes.
+
+Its port timing, from release 1.1's sign-off run (run 12) by ``make eco-timing`` and ``make eco-checks``, moved by at
+most 1.1 ps from release 1.0's. Every output group meets under the opposite reading too, the tightest being cluster08
+hold at FF, 52.8 / 28.3 ps (sign-off / opposite). The spreads between the reference's late and early arrival are 44.4
+ps (``clk``) and 18.4 ps (``pclk``) at SS, 24.5 ps and 11.9 ps at FF. The narrowest port hold margins at FF on
+sign-off's extraction are 19.8 ps (``clk``, against 7.7 ps asked) and 18.6 ps (``pclk``, against 3.6 ps).
+
+=================== ====================== ========================== ==========================
+outputs, 1.1        setup at SS (ps)       hold at SS (ps)            hold at FF (ps)
+                    sign-off / opposite    sign-off / opposite        sign-off / opposite
+=================== ====================== ========================== ==========================
+cluster ports       127.5 / 83.1           113.0 / 68.6               52.8 / 28.3
+                    (cluster00)            (cluster08)                (cluster08)
+link ports          136.0 / 91.6           116.8 / 72.5               54.8 / 30.3
+                    (link13)               (link14)                   (link14)
+APB outputs         1795.9 / 1777.5        124.2 / 105.8              60.8 / 48.9
+=================== ====================== ========================== ==========================
+
+``make eco-read-views`` reads release 1.1's committed abstract and models back against run 12's flat timing. Every
+group is within the 10 ps tolerance but one: with the top's 5% derate on the delay arcs, the APB outputs' setup at SS
+reads 11.3 ps pessimistic (5,606.6 ps against the flat 5,617.9 ps; release 1.0 read 8.9 ps). As written, without the
+derate, the same group reads 5.4 ps optimistic. The chip reads these outputs with over 5.6 ns of setup slack either
+way, but the read-back misses its tolerance there, and that is listed as open in the README.
+

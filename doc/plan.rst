@@ -323,7 +323,9 @@ the bypass and shift timing holds every clock gate open, so capture is timed on 
 both clocks at 10 ns and the shift mode's port budgets, at SS and FF on a sign-off run's layout and extraction. No mode
 times the clock-domain crossings for hold, so a capture that pulses both clocks must mask what the synchronizers' first
 stages and the held APB request and response registers capture. On release 1.0 capture gave setup +109.1 ps at SS and
-hold +2.6 ps at FF (``presetn`` through the bypass), equal to the shift mode's figures within 0.1 ps.
+hold +2.6 ps at FF (``presetn`` through the bypass), equal to the shift mode's figures within 0.1 ps. On release 1.1 (run
+12's layout, ``make eco-timing``) it gave setup +58.7 ps at SS, on the new response path from ``u_apb.held_address[0]``
+to ``response_data[15]``, and hold +2.3 ps at FF, again the shift mode's figures.
 
 Seven-layer platform
 --------------------
