@@ -110,3 +110,36 @@ reset-read-1.0: $(ECO_SRC)/patched
 	else \
 	  echo "FAIL  reset_read on release 1.0 (see $$log)"; exit 1; \
 	fi
+
+# Hand-written mutants of release 1.1's ID register and response path, each a patch in
+# ECO_MUTANTS on the patched copy. Each runs test=regs and test=reset_read; a mutant is caught
+# when at least one run fails, and a surviving mutant, a patch that does not apply or an
+# empty list fails the target.
+ECO_MUTANTS ?= tests/cases/id_mutants
+ECO_MUTANT_TESTS = regs reset_read
+
+.PHONY: eco-mutants
+
+eco-mutants: $(ECO_SRC)/patched
+	@work=$(ECO_DIR)/mutants; rm -rf $$work; mkdir -p $$work; \
+	caught=0; survived=0; broken=0; \
+	for patch in $(wildcard $(ECO_MUTANTS)/*.patch); do \
+	  name=$$(basename $$patch .patch); dir=$$work/$$name; mkdir -p $$dir; cp -r $(ECO_SRC)/rtl $$dir/; \
+	  if ! patch -s -d $$dir -p1 --no-backup-if-mismatch < $$patch > $$dir/patch.log 2>&1; then \
+	    echo "broken    $$name: the patch does not apply (see $$dir/patch.log)"; broken=$$((broken + 1)); continue; \
+	  fi; \
+	  failing=""; \
+	  for test in $(ECO_MUTANT_TESTS); do \
+	    log=$$dir/$$test.log; \
+	    poppy sim $$dir/rtl/*.sv $(wildcard sim/models/*.sv) sim/cells/icg_model.sv sim/cells/tie_models.sv \
+	      $(wildcard $(ECO_SRC)/tb/*.sv) -D NTS_ID_REGISTER --top nts_tb --timescale 1ns/1ps --seed $(SIM_SEED) \
+	      --threads $(THREADS) --build-threads $(THREADS) +test=$$test +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD_NS) \
+	      < /dev/null > $$log 2>&1; status=$$?; \
+	    if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH ERROR\|BENCH FAIL' $$log; then :; \
+	    else failing="$$failing $$test"; fi; \
+	  done; \
+	  if [ -n "$$failing" ]; then echo "caught    $$name by$$failing"; caught=$$((caught + 1)); \
+	  else echo "SURVIVED  $$name: every run passed"; survived=$$((survived + 1)); fi; \
+	done; \
+	echo "eco-mutants: $$caught caught, $$survived survived, $$broken broken"; \
+	[ $$survived -eq 0 ] && [ $$broken -eq 0 ] && [ $$caught -gt 0 ]
