@@ -38,6 +38,7 @@ step equivalence make eq THREADS="$jobs"
 step eco make eco THREADS="$jobs"
 step eco-route-check python3 scripts/check_route.py build/eco/id_register/nts/reports nts_id_register
 step eco-function signoff run signoff/nts_id_register.toml --only lock,design,bench -j "$jobs" --out build/signoff/ci-eco-function
+step eco-mutants make eco-mutants THREADS="$jobs"
 step eco-equivalence make eq THREADS="$jobs" EQ_NETLIST=build/eco/id_register/nts/6_final.v \
     EQ_RTL_DIR=build/eco/id_register/src/rtl EQ_SYNTH_DIR=build/eco/id_register/synth
 
