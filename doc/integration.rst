@@ -284,6 +284,7 @@ APB outputs         1795.9 / 1777.5        124.2 / 105.8              60.8 / 48.
 ``make eco-read-views`` reads release 1.1's committed abstract and models back against run 12's flat timing. Every
 group is within the 10 ps tolerance but one: with the top's 5% derate on the delay arcs, the APB outputs' setup at SS
 reads 11.3 ps pessimistic (5,606.6 ps against the flat 5,617.9 ps; release 1.0 read 8.9 ps). As written, without the
-derate, the same group reads 5.4 ps optimistic. The chip reads these outputs with over 5.6 ns of setup slack either
+derate, the same group reads 5.4 ps optimistic. The path from ``u_apb.result_data[12]`` is 5 ps slower than in
+release 1.0, since a wire that the ECO routed beside the flop's output net adds 0.7 fF to it. The chip reads these outputs with over 5.6 ns of setup slack either
 way, but the read-back misses its tolerance there, and that is listed as open in the README.
 
