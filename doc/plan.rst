@@ -669,7 +669,8 @@ cone transfer                    ``scripts/eco_cone.py`` takes the fan-in cones 
 layout                           ``flow/eco_id_register.tcl`` on release 1.0's final database: the new cone in, the
                                  old cone's gates cut and tied as spares, revision and spare ties, spare groups, the
                                  cone alone repaired and legalized with every start cell locked, touched nets
-                                 rerouted, fill
+                                 rerouted, fill; a database after each step (``6_eco_1_cone`` to
+                                 ``6_eco_4_routed``, then ``6_final``)
 finish and views                 the release 1.0 scripts on the ECO folder, views in ``views/id_register/``
 ================================ ===================================================================================
 

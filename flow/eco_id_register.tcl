@@ -1,5 +1,7 @@
 source [file dirname [info script]]/settings.tcl
 
+# A database is saved after each step (6_eco_1_cone, 6_eco_2_spares, 6_eco_3_placed,
+# 6_eco_4_routed) and the last as 6_final, so that each can be opened and read.
 load_built_stage $::env(ECO_START)
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock M4-$MAX_ROUTING_LAYER
 
@@ -141,6 +143,7 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: [llength $old_gates] gates of the old cone left as spares on [llength $old_ties] ties, [llength $added] cells added"
+save_stage 6_eco_1_cone
 
 # The new gates start at the mean of the cells that they connect to, and gates that reach
 # only other new gates follow once those have a place.
@@ -314,6 +317,7 @@ foreach site $sites {
   incr group
 }
 puts "eco: $group spare groups, [llength $spares] spare cells with the revision ties"
+save_stage 6_eco_2_spares
 
 # Only the new cells are legalized, so that every start cell keeps its place.
 foreach inst [$block getInsts] {
@@ -363,6 +367,7 @@ global_connect
 unset_dont_touch [get_cells *]
 unset_dont_touch [get_nets *]
 set_dont_touch [concat [get_cells spare_*] [lmap inst $old_gates {get_cells [$inst getName]}]]
+save_stage 6_eco_3_placed
 
 # reroute touched nets
 dict for {name net} $touched {
@@ -375,6 +380,7 @@ puts "eco: [dict size $touched] nets to route"
 global_route -end_incremental
 detailed_route -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_ROUTING_LAYER \
   -output_drc $results/reports/6_eco_drc.rpt -verbose 1
+save_stage 6_eco_4_routed
 
 # fill
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
