@@ -25,6 +25,7 @@ run   commit    stage      WNS (ps)  TNS (ps)     hold (ps)  ovfl   DRC      cel
 11    5c4b92f   release    +22.0     0.0          +2.6       0      0        116k  17,925    `Release 1.0`_
 12    6a03c24   sign-off   +22.1     0.0          +2.3       0      0        117k  18,000    `Release 1.1`_
 13    2f6f743   release    +22.1     0.0          +2.3       0      0        117k  18,000    `Release 1.1`_
+14    2c2dbe6   sign-off   +22.1     0.0          +2.3       0      0        117k  18,000    `Release 1.1`_
 ===== ========= ========== ========= ============ ========== ====== ======== ===== ========= ======================================
 
 Cells after placement count taps, tie cells and repair buffers; a dash marks a figure that was not kept.
