@@ -117,14 +117,16 @@ reset-read-1.0: $(ECO_SRC)/patched
 # empty list fails the target.
 ECO_MUTANTS ?= tests/cases/id_mutants
 ECO_MUTANT_TESTS = regs reset_read
+MUTANT_SRC ?= $(ECO_SRC)
+MUTANT_WORK ?= $(ECO_DIR)/mutants
 
-.PHONY: eco-mutants
+.PHONY: eco-mutants revision-mutants
 
-eco-mutants: $(ECO_SRC)/patched
-	@work=$(ECO_DIR)/mutants; rm -rf $$work; mkdir -p $$work; \
+eco-mutants: $(MUTANT_SRC)/patched
+	@work=$(MUTANT_WORK); rm -rf $$work; mkdir -p $$work; \
 	caught=0; survived=0; broken=0; \
 	for patch in $(wildcard $(ECO_MUTANTS)/*.patch); do \
-	  name=$$(basename $$patch .patch); dir=$$work/$$name; mkdir -p $$dir; cp -r $(ECO_SRC)/rtl $$dir/; \
+	  name=$$(basename $$patch .patch); dir=$$work/$$name; mkdir -p $$dir; cp -r $(MUTANT_SRC)/rtl $$dir/; \
 	  if ! patch -s -d $$dir -p1 --no-backup-if-mismatch < $$patch > $$dir/patch.log 2>&1; then \
 	    echo "broken    $$name: the patch does not apply (see $$dir/patch.log)"; broken=$$((broken + 1)); continue; \
 	  fi; \
@@ -132,7 +134,7 @@ eco-mutants: $(ECO_SRC)/patched
 	  for test in $(ECO_MUTANT_TESTS); do \
 	    log=$$dir/$$test.log; \
 	    poppy sim $$dir/rtl/*.sv $(wildcard sim/models/*.sv) sim/cells/icg_model.sv sim/cells/tie_models.sv \
-	      $(wildcard $(ECO_SRC)/tb/*.sv) -D NTS_ID_REGISTER --top nts_tb --timescale 1ns/1ps --seed $(SIM_SEED) \
+	      $(wildcard $(MUTANT_SRC)/tb/*.sv) -D NTS_ID_REGISTER --top nts_tb --timescale 1ns/1ps --seed $(SIM_SEED) \
 	      --threads $(THREADS) --build-threads $(THREADS) +test=$$test +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD_NS) \
 	      < /dev/null > $$log 2>&1; status=$$?; \
 	    if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH ERROR\|BENCH FAIL' $$log; then :; \
@@ -143,3 +145,8 @@ eco-mutants: $(ECO_SRC)/patched
 	done; \
 	echo "eco-mutants: $$caught caught, $$survived survived, $$broken broken"; \
 	[ $$survived -eq 0 ] && [ $$broken -eq 0 ] && [ $$caught -gt 0 ]
+
+# the same runner on release 1.2's copy, with the mutants of its two changed revision bits
+revision-mutants: $(REV_SRC)/patched
+	$(MAKE) --no-print-directory eco-mutants MUTANT_SRC=$(REV_SRC) MUTANT_WORK=$(REV_DIR)/mutants \
+	  ECO_MUTANTS=tests/cases/revision_mutants

@@ -17,3 +17,11 @@ $(ECO_SYNTH_DIR)/nts.v: tools/synth.tcl $(ECO_SRC)/patched $(SYNTH_SDC) $(PLATFO
 	  gatesyn --run-record $(abspath $(ECO_SYNTH_DIR))/run.json $(abspath tools/synth.tcl) > $(abspath $(ECO_SYNTH_DIR))/synth.log 2>&1 \
 	  || { tail -40 $(abspath $(ECO_SYNTH_DIR))/synth.log; exit 1; }
 	cat $(ECO_SYNTH_DIR)/summary.txt
+
+# release 1.2's patched copy, synthesized in the same way
+$(REV_SYNTH_DIR)/nts.v: tools/synth.tcl $(REV_SRC)/patched $(SYNTH_SDC) $(PLATFORM_DIR)/platform.mk
+	mkdir -p $(REV_SYNTH_DIR)
+	cd $(REV_SRC) && PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) SYNTH_DIR=$(abspath $(REV_SYNTH_DIR)) SYNTH_SDC=$(abspath $(SYNTH_SDC)) \
+	  gatesyn --run-record $(abspath $(REV_SYNTH_DIR))/run.json $(abspath tools/synth.tcl) > $(abspath $(REV_SYNTH_DIR))/synth.log 2>&1 \
+	  || { tail -40 $(abspath $(REV_SYNTH_DIR))/synth.log; exit 1; }
+	cat $(REV_SYNTH_DIR)/summary.txt
