@@ -14,6 +14,12 @@ ECO_DIR := $(BUILD)/eco/$(ECO_NAME)
 ECO_SRC := $(ECO_DIR)/src
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 
+# release 1.2, a metal-only revision of release 1.1's layout
+REV_NAME = revision_1_2
+REV_DIR := $(BUILD)/eco/$(REV_NAME)
+REV_SRC := $(REV_DIR)/src
+REV_SYNTH_DIR := $(REV_DIR)/synth
+
 .PHONY: all platform synth floorplan place cts route finish views bench signoff early model ci clean
 
 all: finish
@@ -22,6 +28,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/eco_id_register.mk
 include flow/eco_sample_fix.mk
+include flow/eco_revision.mk
 include model/model.mk
 include checks.mk
 include timing_checks.mk
@@ -40,21 +47,27 @@ $(SYNTH_DIR)/clock.sdc:
 bench:
 	signoff run signoff/nts.toml --only lock,design,bench --out $(BUILD)/signoff/bench
 
-# The whole sign-off: every stage from the committed files to GDS, the ECO stage included,
-# the hand-off views, the sign-off command on all its checks, and the project's own
-# scripts, for release 1.0 and then for release 1.1 under its own configuration. Every
-# part runs even when an earlier one fails, and any failure fails the target.
+# Sign-off of each release: its layout and views from the committed files, the sign-off
+# command under the release's own configuration, and the project's own checks on its
+# layout. make signoff signs off the newest release, release 1.2, and rebuilds releases
+# 1.0 and 1.1 on the way, since each layout starts from the one before. Every part runs
+# even when an earlier one fails, and any failure fails the target.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
 
-signoff: finish views
+.PHONY: signoff-1.0 signoff-1.1 signoff-1.2
+
+signoff: signoff-1.2
+
+signoff-1.0: finish views
 	@status=0; \
 	signoff run signoff/nts.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	for check in scan-shift xcheck check-layout; do \
-	  $(MAKE) --no-print-directory $$check || { echo "make signoff: $$check failed"; status=1; }; \
+	  $(MAKE) --no-print-directory $$check || { echo "make signoff-1.0: $$check failed"; status=1; }; \
 	done; \
-	$(MAKE) --no-print-directory signoff-eco || { echo "make signoff: release 1.1 failed"; status=1; }; \
 	exit $$status
+
+signoff-1.1: signoff-eco
 
 early: $(PNR_DIR)/2_place.def
 	signoff run signoff/nts.toml --early $(PNR_DIR)/2_place.def

@@ -119,6 +119,43 @@ if {[info exists ::env(PICTURE_MARK_ECO)] && $::env(PICTURE_MARK_ECO)} {
   }
 }
 
+# release 1.2 rerouted nets
+# A wire is thinner than a pixel here, so the nets get dots along their segments.
+if {[info exists ::env(PICTURE_MARK_NETS)]} {
+  set channel [open $::env(PICTURE_MARK_NETS)]
+  set names [lsearch -all -inline -not -regexp [split [read $channel] \n] {^\s*(#|$)}]
+  close $channel
+  set paths [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  set dots 0
+  foreach name $names {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      error "no routed net $name in $def_file"
+    }
+    gui::highlight_net $name 5
+    $paths begin [$net getWire]
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia] || [ord::dbu_to_microns [expr {max([$shape getDX], [$shape getDY])}]] < 2.0} {
+          continue
+        }
+        set x [ord::dbu_to_microns [expr {([$shape xMin] + [$shape xMax]) / 2}]]
+        set y [ord::dbu_to_microns [expr {([$shape yMin] + [$shape yMax]) / 2}]]
+        add_label -position [list $x $y] -color black -size 8 "\u25cf"
+        add_label -position [list $x $y] -color cyan -size 5 "\u25cf"
+        incr dots
+      }
+    }
+  }
+  lassign [ord::get_die_area] die_left die_bottom die_right die_top
+  add_label -position [list [expr {$die_right + 8 * $bin}] [expr {$die_bottom + 0.2 * ($die_top - $die_bottom)}]] \
+    -anchor "left center" -color cyan -size 9 "\u25cf rerouted"
+  puts "picture: [llength $names] rerouted nets marked with $dots dots"
+}
+
 # Four pixels a bin keep the bins whole. The picture is 1000 pixels wide, so it runs
 # past the east edge and the legend stays off the macros.
 set resolution [expr {$bin / 4}]
