@@ -41,3 +41,21 @@ $(TIMING_CHECKS_DIR)/capture_%.txt: scripts/check_capture.tcl constraints/nts_ca
 		CAPTURE_SPEF=$(FLAT_RUN)/parasitics/$(CORNER_$*).spef CAPTURE_SDC=constraints/nts_capture.sdc CAPTURE_OUT=$@ \
 		$(TIMING_TOOL) scripts/check_capture.tcl > $(TIMING_CHECKS_DIR)/capture_$*.log 2>&1 \
 		|| { tail -n 20 $(TIMING_CHECKS_DIR)/capture_$*.log; exit 1; }
+
+# Release 1.1's sign-off layout with release 1.2's revision bits, in every mode at both corners.
+# It reads ECO_FLAT_RUN, release 1.1's sign-off run.
+.PHONY: revision-timing
+REVISION_TIMING_DIR = $(REV_DIR)/revision_timing
+REVISION_MODES = func shift capture
+REVISION_RESULTS = $(foreach mode,$(REVISION_MODES),$(foreach corner,slow fast,$(REVISION_TIMING_DIR)/$(mode)_$(corner).txt))
+
+revision-timing: $(REVISION_RESULTS)
+	@cat $^ | grep -v '^#' | tee $(REVISION_TIMING_DIR)/revision_timing.txt
+
+$(REVISION_TIMING_DIR)/%.txt: scripts/revision_timing.tcl $(wildcard constraints/*.sdc) $(ECO_FLAT_RUN)/layout/final.odb
+	mkdir -p $(REVISION_TIMING_DIR) && mode=$$(echo $* | cut -d_ -f1) corner=$$(echo $* | cut -d_ -f2); \
+	PLATFORM_DIR=$(PLATFORM_DIR) REVISION_CORNER=$$corner REVISION_MODE=$$mode REVISION_ODB=$(ECO_FLAT_RUN)/layout/final.odb \
+	  REVISION_SPEF=$(ECO_FLAT_RUN)/parasitics/$$( [ $$corner = slow ] && echo SS || echo FF ).spef \
+	  REVISION_SDC=constraints/nts_$$mode.sdc REVISION_OUT=$@ \
+	  $(TIMING_TOOL) scripts/revision_timing.tcl > $(REVISION_TIMING_DIR)/$*.log 2>&1 \
+	  || { tail -n 20 $(REVISION_TIMING_DIR)/$*.log; exit 1; }

@@ -2,7 +2,7 @@ Luing-NTS design review
 =======================
 
 The plan was reviewed twice before design work, each time from the requirements and the plan alone, by working concrete
-cases through it. Findings R1 to R10 come from the first review and S1 to S6 from the second, and E1 to E4 from the review of the release 1.1 ECO below. Every finding was accepted
+cases through it. Findings R1 to R10 come from the first review and S1 to S6 from the second, E1 to E4 from the review of the release 1.1 ECO, and M1 to M5 from the review of the release 1.2 metal-only revision below. Every finding was accepted
 and the specification was changed for it, and no requirement was eased. Names of the form ``test=NAME`` are runs of the
 testbench, and ``make model`` runs the Murphi models (``model/credit.m`` and ``model/nomination.m``).
 
@@ -172,6 +172,58 @@ each.
        paths that a fix touches have +22 ps (SRAM inputs) to about 90 ps (centre column).
      - The spacing follows the slack nearby, 25 um in the port regions and 100 um in the centre column.
      - ``make eco-sample-fix`` (one status bit inverted with a spare inverter, timed at SS)
+
+
+The plan for release 1.2, a metal-only revision of release 1.1's routed layout, was reviewed from the plan and release
+1.1's records before the first run. The findings are M1 to M5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - M1
+     - high
+     - Applying the 0x12 patch to release 1.1's own patched copy makes release 1.1 synthesize and lay out revision
+       0x12, so it no longer rebuilds to its layout, and release 1.2 would then flip bits of 0x12 and read 0x11 in place
+       of 0x12. Release 1.1's revision mutant would stop applying.
+     - Release 1.2 has a copy of its own (release 1.1's patches, then its own), its own synthesis and design
+       description. Release 1.1's copy, netlist, mutants and layout stay at 0x11.
+     - ``make layout-md5`` in ``make signoff`` (releases 1.0 and 1.1 at their MD5 in the build that makes release 1.2),
+       ``make eco-mutants`` (five caught), ``make revision-mutants``, ``test=regs`` on release 1.2's copy (0x1212)
+   * - M2
+     - high
+     - An incremental reroute in the database moves neighbouring wires and clock trunks, so held layers change,
+       ``nets_rerouted`` exceeds the count of the plan and wires of release 1.0 move, with new coupling elsewhere.
+     - Only the changed nets are routed, in a session opened from the DEF with every other net held as special
+       wiring, and their wiring is spliced into the patched DEF. The goal on rerouted nets is the named list, held to a
+       diff of the two DEFs.
+     - the release 1.2 sign-off (frozen: placement, base layers; goals), ``make revision-diff``
+   * - M3
+     - medium
+     - If the timer takes tie outputs as constants, moving bits 0 and 1 opens arcs through bit 1's gate in the ID read
+       that release 1.1 never timed or repaired, in the cone of the worst capture path. A metal-only release allows no
+       repair.
+     - Before the first run, release 1.1's layout is timed with the release 1.2 bit values by case analysis in the
+       functional, shift and capture modes at SS and FF, and capture timing runs on the release 1.2 layout.
+     - ``make revision-timing`` (recorded in the specification), ``make revision-timing-checks``
+   * - M4
+     - medium
+     - The plan called release 1.1 signed off while its ``make signoff`` ends with an error from the read-back miss,
+       and a design is signed off only when the sign-off command and the own checks pass.
+     - Release 1.1 is described as passing the sign-off command with one own check open.
+     - the README and ``runs/release_1_1.rst``
+   * - M5
+     - low
+     - ``make signoff`` for three layouts was put at about two hours, while run 14 alone took 126 minutes for two
+       layouts, one sign-off and the own checks.
+     - About 2 h 15 min for the first release 1.2 ``make signoff``. Only the newest release is signed off by
+       ``make signoff``, because all three sign-offs would take about five hours.
+     - the time of the first release 1.2 ``make signoff``, in its record
 
 The recomputed budgets that held are derived in the specification: the area at 56% utilization, the macros' fit and the
 pin channels beside the centre column, the crossbar tracks, the 270 um wire stage, stage 4 and the credit loop, the

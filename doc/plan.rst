@@ -722,3 +722,128 @@ spare is a flip-flop, so no exception is needed. The goals bound the frozen figu
 removed or resized, at most 900 cells added (230 cone cells, some repair buffers, 540 spares and 15 ties, about 790)
 and at most 800 nets rerouted (the cone's 230 nets, the nets of the cone's leaves and of the cut gates, and the 67
 spare tie nets, about 700).
+
+Release 1.2
+-----------
+
+Release 1.2 moves the revision to 0x12 and takes the coupling off the APB output net of ``u_apb.result_data[12]``, as
+a metal-only revision of release 1.1's routed layout. Every cell of release 1.1 keeps its master and place, fill
+included, and only wires and vias change. Release 1.1 stays at 0x11 and still rebuilds to its layout, and ``make
+revision`` builds release 1.2 on it.
+
+================================ ===================================================================================
+step                             what is done
+================================ ===================================================================================
+patched copy                     release 1.1's patches, then ``eco/revision_1_2/rtl.patch`` and ``tb.patch``
+                                 (revision 0x12 and the testbench's expected ID), on a copy of its own
+synthesis                        the same synthesis script on that copy, for the equivalence check
+reconnect                        ``flow/eco_revision.tcl`` opens release 1.1's DEF, moves bits 0 and 1 to the spare
+                                 ties and takes the wiring off every net of the named list
+                                 (``6_rev_1_reconnect``)
+route                            in the same session every other net is made special with its wires and vias as
+                                 special shapes, the output path nets get keep-outs one track wide on either side,
+                                 and only the named nets are routed, on M2 to M5 (``6_rev_2_scratch.def``)
+splice                           ``scripts/splice_def.py`` puts the named nets' new wiring into the patched DEF
+                                 (``6_rev_3_spliced.def``), ``flow/eco_revision_final.tcl`` reads it as the final
+                                 database and runs the router's check on it
+rounds                           a router fault on a named net is kept out in a further round, up to three
+finish and views                 the release 1.0 scripts on the release 1.2 folder, views in ``views/revision_1_2/``
+================================ ===================================================================================
+
+No placement, repair or fill step runs. The held wiring is special only in the scratch session, whose DEF is read for
+the named nets alone, because the router otherwise moves neighbouring wires and clock trunks of an incremental route.
+The router does not see the line ends of special shapes, so its first round can leave a line-end keep-out fault
+against a held wire. The check of the spliced layout finds it, and the next round blocks that spot.
+
+Revision bits
+~~~~~~~~~~~~~
+
+================ ========== ========== ===============================================================================
+bit              1.1        1.2        change
+================ ========== ========== ===============================================================================
+0                1          0          net ``eco_net_226`` moves from ``u_revision.g_bit[0].g_high.u_tie`` (TIEHI) to
+                                       ``spare_revision_0`` (TIELO)
+1                0          1          net ``eco_net_184`` moves from ``u_revision.g_bit[1].g_low.u_tie`` (TIELO) to
+                                       ``spare_revision_1`` (TIEHI)
+2 to 7           as 1.1     as 1.1     none
+================ ========== ========== ===============================================================================
+
+The tie left behind keeps its place with its output open. Each bit net has one sink, ``eco_111732/A3`` for bit 0
+and ``eco_100032/C2`` for bit 1, in the ID read of the response cone.
+
+Timing with the new bit values
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The timer takes a tie cell's output as a constant, so the arcs through a bit's gate that the constant blocks were
+never timed or repaired in release 1.1. ``make revision-timing`` times release 1.1's sign-off layout and extraction
+with the two sinks set to the release 1.2 values by case analysis, one session for each mode and corner. The table
+gives the worst slack of the design and of paths through the two gates (ps).
+
+=========== ======== ========= ========== ================ ================ ==========================================
+mode        corner   check     design     through, 1.1     through, 1.2     worst path with the 1.2 values
+=========== ======== ========= ========== ================ ================ ==========================================
+func        SS       setup     +22.1      +193.6           +191.5           ``held_address[9]`` to ``response_data[1]``
+func        SS       hold      +25.1      +175.3           +175.4           ``sync_status[0]`` to ``response_data[0]``
+func        FF       setup     +233.9     +444.4           +443.4           ``held_address[9]`` to ``response_data[1]``
+func        FF       hold      +7.1       +78.1            +78.2            ``sync_status[0]`` to ``response_data[0]``
+capture     SS       setup     +58.7      +193.6           +191.5           ``held_address[9]`` to ``response_data[1]``
+capture     SS       hold      +25.1      +175.3           +175.4           ``sync_status[0]`` to ``response_data[0]``
+capture     FF       setup     +356.2     +444.4           +443.4           ``held_address[9]`` to ``response_data[1]``
+capture     FF       hold      +7.1       +78.1            +78.2            ``sync_status[0]`` to ``response_data[0]``
+shift       SS, FF   both      +26.2      none             none             the ID read is not a shift path
+=========== ======== ========= ========== ================ ================ ==========================================
+
+The opened arcs have over 190 ps of setup and 78 ps of hold at the tighter corner, and the design's worst paths do not
+change, so no spare cell is needed. Shift mode has no path through the two gates (worst shift setup +511.2 ps at SS,
+hold +7.3 ps at FF).
+
+Coupling
+~~~~~~~~
+
+In sign-off's SS extraction the output net of ``u_apb.result_data[12]`` (``_000333_``) holds 7.51 fF in release 1.0
+and 8.19 fF in release 1.1, pin capacitance left out. ``scripts/coupling_nets.py`` traces the
+34 APB output paths back from their ports through buffers and inverters to their registers in release 1.1's DEF, reads
+their coupling in release 1.1's sign-off extraction, and keeps the ECO wires (nets whose wiring differs from release
+1.0's DEF, or is new) that couple 0.04 fF or more to the path of ``apb_prdata[12]``. The seven it finds are listed in
+``eco/revision_1_2/coupling_nets.txt``, with the whole coupling table of the 34 paths. A first reroute of those seven
+moved ``eco_net_194`` off the track between the net and two further ECO wires, ``eco_net_193`` and ``eco_net_195``,
+which then coupled to it in the flow's extraction. They are listed in ``eco/revision_1_2/exposed_nets.txt``.
+
+==================== ============ ==================================================================================
+net                  coupling fF  why it is rerouted
+==================== ============ ==================================================================================
+``eco_net_194``      0.473        beside ``_000333_`` on M2
+``_000545_``         0.143        rerouted by release 1.1, 0.030 fF in release 1.0
+``eco_net_171``      0.097        beside ``_000333_``
+``eco_net_142``      0.056        beside ``_000333_``
+``_000557_``         0.045        rerouted by release 1.1
+``eco_net_157``      0.043        beside ``_000333_``
+``_023335_``         0.160        beside the inverter output ``net17284`` on the same path
+``eco_net_193``      0.026        exposed once ``eco_net_194`` moved
+``eco_net_195``      0.010        exposed once ``eco_net_194`` moved
+==================== ============ ==================================================================================
+
+The other output paths also gained 0.2 to 1.7 fF in release 1.1, but their paths are shorter, and only
+``apb_prdata[12]`` sets the group's read-back figure. The keep-outs stop a rerouted wire from taking the track next to
+any of the 34 paths.
+
+Masks
+~~~~~
+
+The revision changes M1 to M7 and V1 to V6, and the base layers stay. The new wiring lies on M2 to M5, but five of the
+coupling wires had segments on M6 (``eco_net_142``, ``_000545_``, ``_000557_``) or M7 (``eco_net_157``,
+``eco_net_195``), which their removal changes, and every rerouted pin connection lands a new V1 via whose enclosure
+is drawn on M1. Rerouting only the four coupling wires that lie on M2 to M5 would have held M6, M7, V5 and V6, but
+left the net at 9.24 fF in the flow's extraction against 8.98 fF for the nine (release 1.0 8.69 fF, release 1.1 9.64
+fF), about half of the added capacitance, which would not bring the APB read-back within its tolerance. Release 1.2
+therefore changes every metal layer, and the frozen check holds cells, fill and the base layers.
+
+Frozen layout and goals
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off configuration ``signoff/nts_revision_1_2.toml`` includes the same limits as release 1.0 and keeps ports,
+pins, pin order, outline, clock tree, placement and base layers of release 1.1's routed layout. The four tie cells of
+bits 0 and 1 are under ``except``, because their connections change while their masters and places stay. The goals
+are 0 cells added, removed, moved or resized, and at most 11 nets rerouted, the count of
+``eco/revision_1_2/changed_nets.txt`` (two bit nets and nine coupling wires). ``make revision-diff`` compares the two
+DEFs: every section but the nets must be equal, and the nets that differ must be exactly those of the list.
