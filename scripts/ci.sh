@@ -41,6 +41,13 @@ step eco-function signoff run signoff/nts_id_register.toml --only lock,design,be
 step eco-mutants make eco-mutants THREADS="$jobs"
 step eco-equivalence make eq THREADS="$jobs" EQ_NETLIST=build/eco/id_register/nts/6_final.v \
     EQ_RTL_DIR=build/eco/id_register/src/rtl EQ_SYNTH_DIR=build/eco/id_register/synth
+step revision make revision THREADS="$jobs"
+step revision-route-check python3 scripts/check_route.py build/eco/revision_1_2/nts/reports nts_revision_1_2
+step revision-diff make revision-diff
+step revision-function signoff run signoff/nts_revision_1_2.toml --only lock,design,bench -j "$jobs" --out build/signoff/ci-revision-function
+step revision-mutants make revision-mutants THREADS="$jobs"
+step revision-equivalence make eq THREADS="$jobs" EQ_NETLIST=build/eco/revision_1_2/nts/6_final.v \
+    EQ_RTL_DIR=build/eco/revision_1_2/src/rtl EQ_SYNTH_DIR=build/eco/revision_1_2/synth
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ] || { echo "failed steps: ${failures[*]}"; exit 1; }
