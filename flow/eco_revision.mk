@@ -140,3 +140,5 @@ $(REV_PNR_DIR)/route_marked.png: scripts/picture.tcl $(REV_PNR_DIR)/6_final.def 
 
 doc/images/layout_release_1.2.png: $(REV_PNR_DIR)/route_marked.png
 	cp $< $@
+
+picture: doc/images/layout_release_1.2.png
