@@ -11,7 +11,9 @@ REV_TOP_LAYER = M5
 
 .PHONY: revision revision-src revision-views revision-committed-views
 
-revision: $(REV_PNR_DIR)/6_final.v $(REV_PNR_DIR)/6_final.gds
+# The layout needs no new netlist, but sign-off proves the final netlist against release
+# 1.2's own synthesis, so that is built with it.
+revision: $(REV_PNR_DIR)/6_final.v $(REV_PNR_DIR)/6_final.gds $(REV_SYNTH_DIR)/nts.v
 
 revision-src: $(REV_SRC)/patched
 
