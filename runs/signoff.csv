@@ -37,3 +37,23 @@ nts_id_register,setup_slack_ns,0.02213
 nts_id_register,synth_cells,84727
 nts_id_register,timed_endpoints,103056
 nts_id_register,wire_length_um,1.10235e+06
+nts_revision_1_2,bench_packet_fill_pct,85.361
+nts_revision_1_2,bench_packet_flow_words_per_cycle,1
+nts_revision_1_2,bench_port_words_per_cycle,1
+nts_revision_1_2,bench_reset_read_offsets,254
+nts_revision_1_2,bench_reset_read_wrong_values,0
+nts_revision_1_2,bench_static_latency_cycles,6
+nts_revision_1_2,bench_static_moved_words,0
+nts_revision_1_2,cell_area_um2,17999.8
+nts_revision_1_2,core_area_um2,56453.8
+nts_revision_1_2,die_area_um2,59038.5
+nts_revision_1_2,excepted_endpoints,800
+nts_revision_1_2,exceptions,14
+nts_revision_1_2,hold_slack_ns,0.002463
+nts_revision_1_2,max_delays_ns,0.714
+nts_revision_1_2,period_ns,0.714
+nts_revision_1_2,power_mw,337.567
+nts_revision_1_2,setup_slack_ns,0.02215
+nts_revision_1_2,synth_cells,84437
+nts_revision_1_2,timed_endpoints,103056
+nts_revision_1_2,wire_length_um,1.10239e+06
