@@ -288,3 +288,33 @@ derate, the same group reads 5.4 ps optimistic. The path from ``u_apb.result_dat
 release 1.0, since a wire that the ECO routed beside the flop's output net adds 0.7 fF to it. The chip reads these outputs with over 5.6 ns of setup slack either
 way, but the read-back misses its tolerance there, and that is listed as open in the README.
 
+
+Release 1.2
+-----------
+
+Release 1.2 has the same pins, outline, clock trees and cells as release 1.1, and reads revision 0x12 from the ID
+register. It differs from release 1.1 in wires and vias only: 11 nets in the APB register file, on every metal layer,
+so a chip that takes release 1.2 takes a new set of metal and via masks for the block while every base layer stays.
+Its views are built by ``make revision-views`` into ``build/eco/revision_1_2/nts/views`` and committed in
+``views/revision_1_2/``.
+
+Its port timing, from release 1.2's sign-off run (run 15), moved by at most 0.6 ps from release 1.1's. Every output
+group meets under the opposite reading too, the tightest being cluster08 hold at FF, 53.3 / 27.7 ps (sign-off /
+opposite). The narrowest port hold margins at FF on sign-off's extraction are 19.2 ps (``clk``, against 7.7 ps asked)
+and 18.6 ps (``pclk``, against 3.7 ps).
+
+=================== ====================== ========================== ==========================
+outputs, 1.2        setup at SS (ps)       hold at SS (ps)            hold at FF (ps)
+                    sign-off / opposite    sign-off / opposite        sign-off / opposite
+=================== ====================== ========================== ==========================
+cluster ports       127.1 / 83.4           112.7 / 68.9               53.3 / 27.7
+                    (cluster00)            (cluster08)                (cluster08)
+link ports          135.6 / 91.8           116.5 / 72.8               55.3 / 29.7
+                    (link13)               (link14)                   (link14)
+APB outputs         1795.9 / 1777.4        124.3 / 105.8              60.8 / 48.9
+=================== ====================== ========================== ==========================
+
+``make revision-read-views`` reads release 1.2's committed abstract and models back against run 15's flat timing.
+Every group is within the 10 ps tolerance. With the top's 5% derate on the delay arcs, the APB outputs' setup at SS
+reads 9.0 ps pessimistic (5,611.4 ps against the flat 5,620.4 ps; release 1.1 read 11.3 ps, release 1.0 8.9 ps),
+since the rerouted wires took 0.40 fF off the output net of ``u_apb.result_data[12]``.

@@ -842,8 +842,9 @@ Frozen layout and goals
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The sign-off configuration ``signoff/nts_revision_1_2.toml`` includes the same limits as release 1.0 and keeps ports,
-pins, pin order, outline, clock tree, placement and base layers of release 1.1's routed layout. The four tie cells of
-bits 0 and 1 are under ``except``, because their connections change while their masters and places stay. The goals
-are 0 cells added, removed, moved or resized, and at most 11 nets rerouted, the count of
-``eco/revision_1_2/changed_nets.txt`` (two bit nets and nine coupling wires). ``make revision-diff`` compares the two
+pins, pin order, outline, clock tree, placement and base layers of release 1.1's routed layout. The goals are 0 cells
+moved or resized, at most 11 nets rerouted, the count of ``eco/revision_1_2/changed_nets.txt`` (two bit nets and nine
+coupling wires), and at most 2 cells added and 2 removed. The frozen figures count a tie cell only while its output
+drives a net, so the two spare ties that take over bits 0 and 1 count as added and the two ties left open as
+removed, while placement and base layers show every cell in its place. ``make revision-diff`` compares the two
 DEFs: every section but the nets must be equal, and the nets that differ must be exactly those of the list.

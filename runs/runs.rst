@@ -26,6 +26,8 @@ run   commit    stage      WNS (ps)  TNS (ps)     hold (ps)  ovfl   DRC      cel
 12    6a03c24   sign-off   +22.1     0.0          +2.3       0      0        117k  18,000    `Release 1.1`_
 13    2f6f743   release    +22.1     0.0          +2.3       0      0        117k  18,000    `Release 1.1`_
 14    2c2dbe6   sign-off   +22.1     0.0          +2.3       0      0        117k  18,000    `Release 1.1`_
+15    71666b9   sign-off   +22.1     0.0          +2.5       0      0        117k  18,000    `Release 1.2`_
+16    ea9a6fd   release    +22.1     0.0          +2.5       0      0        117k  18,000    `Release 1.2`_
 ===== ========= ========== ========= ============ ========== ====== ======== ===== ========= ======================================
 
 Cells after placement count taps, tie cells and repair buffers; a dash marks a figure that was not kept.
@@ -35,7 +37,8 @@ the queue pointers. (b) is hold in the shift mode at SS; the functional mode met
 edges (against 724 on the larger core) with no overflow. Sign-off rows give the sign-off command's own
 extraction and timing at every corner and mode; their cell count is the layout's. The synthesis
 slack is the synthesis tool's own layout estimate, and its area is the cell area less the macros. The release row
-judges the build of the row above it with the release bars.
+judges the build of the row above it with the release bars, except run 16, which judges the build that it made itself
+from a clean checkout.
 
 .. _First synthesis and TSI_DEPTH: first_synthesis.rst
 .. _First placement: first_placement.rst
@@ -44,3 +47,4 @@ judges the build of the row above it with the release bars.
 .. _Closure: closure.rst
 .. _Release 1.0: release.rst
 .. _Release 1.1: release_1_1.rst
+.. _Release 1.2: release_1_2.rst
