@@ -150,3 +150,30 @@ eco-mutants: $(MUTANT_SRC)/patched
 revision-mutants: $(REV_SRC)/patched
 	$(MAKE) --no-print-directory eco-mutants MUTANT_SRC=$(REV_SRC) MUTANT_WORK=$(REV_DIR)/mutants \
 	  ECO_MUTANTS=tests/cases/revision_mutants
+
+# Release 2.0's empty queue bench: one flit at a time into an empty queue memory, whose
+# read clock gate must pass the first read. It passes on release 2.0's copy, and must fail
+# on the mutant whose read clock enable comes one cycle late.
+EMPTY_QUEUE_WORK = $(LP_DIR)/empty_queue
+EMPTY_QUEUE_RUN = poppy sim rtl/*.sv $(abspath $(wildcard sim/models/*.sv) sim/cells/icg_model.sv sim/cells/tie_models.sv \
+  tests/empty_queue/empty_queue_tb.sv) --top empty_queue_tb --timescale 1ns/1ps --seed $(SIM_SEED) --threads $(THREADS)
+
+.PHONY: empty-queue empty-queue-mutant
+
+empty-queue: $(LP_SRC)/patched
+	@dir=$(EMPTY_QUEUE_WORK)/design; rm -rf $$dir; mkdir -p $$dir; cp -r $(LP_SRC)/rtl $$dir/; \
+	(cd $$dir && $(EMPTY_QUEUE_RUN) < /dev/null > sim.log 2>&1); status=$$?; \
+	grep '^EMPTY-QUEUE latency' $$dir/sim.log | awk '{print $$5}' | sort | uniq -c | sed 's/^/latency cycles: /'; \
+	tail -n 1 $$dir/sim.log; \
+	[ $$status -eq 0 ] && [ "$$(tail -n 1 $$dir/sim.log)" = "EMPTY-QUEUE PASS" ]
+
+empty-queue-mutant: $(LP_SRC)/patched
+	@dir=$(EMPTY_QUEUE_WORK)/late_read_enable; rm -rf $$dir; mkdir -p $$dir; cp -r $(LP_SRC)/rtl $$dir/; \
+	patch -s -d $$dir -p1 --no-backup-if-mismatch < tests/cases/empty_queue/late_read_enable.patch || exit 1; \
+	(cd $$dir && $(EMPTY_QUEUE_RUN) --no-assert < /dev/null > sim.log 2>&1); status=$$?; \
+	tail -n 1 $$dir/sim.log; \
+	if [ $$status -ne 0 ] && tail -n 1 $$dir/sim.log | grep -q '^EMPTY-QUEUE FAIL: '; then \
+	  echo "empty-queue-mutant: caught"; \
+	else \
+	  echo "empty-queue-mutant: SURVIVED"; exit 1; \
+	fi

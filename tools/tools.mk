@@ -25,3 +25,11 @@ $(REV_SYNTH_DIR)/nts.v: tools/synth.tcl $(REV_SRC)/patched $(SYNTH_SDC) $(PLATFO
 	  gatesyn --run-record $(abspath $(REV_SYNTH_DIR))/run.json $(abspath tools/synth.tcl) > $(abspath $(REV_SYNTH_DIR))/synth.log 2>&1 \
 	  || { tail -40 $(abspath $(REV_SYNTH_DIR))/synth.log; exit 1; }
 	cat $(REV_SYNTH_DIR)/summary.txt
+
+# release 2.0's patched copy, synthesized in the same way
+$(LP_SYNTH_DIR)/nts.v: tools/synth.tcl $(LP_SRC)/patched $(SYNTH_SDC) $(PLATFORM_DIR)/platform.mk
+	mkdir -p $(LP_SYNTH_DIR)
+	cd $(LP_SRC) && PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) SYNTH_DIR=$(abspath $(LP_SYNTH_DIR)) SYNTH_SDC=$(abspath $(SYNTH_SDC)) \
+	  gatesyn --run-record $(abspath $(LP_SYNTH_DIR))/run.json $(abspath tools/synth.tcl) > $(abspath $(LP_SYNTH_DIR))/synth.log 2>&1 \
+	  || { tail -40 $(abspath $(LP_SYNTH_DIR))/synth.log; exit 1; }
+	cat $(LP_SYNTH_DIR)/summary.txt
