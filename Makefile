@@ -20,6 +20,11 @@ REV_DIR := $(BUILD)/eco/$(REV_NAME)
 REV_SRC := $(REV_DIR)/src
 REV_SYNTH_DIR := $(REV_DIR)/synth
 
+# release 2.0, the power recovery, a new layout from release 1.2's RTL with its own changes
+LP_DIR := $(BUILD)/low_power
+LP_SRC := $(LP_DIR)/src
+LP_SYNTH_DIR := $(LP_DIR)/synth
+
 .PHONY: all platform synth floorplan place cts route finish views bench signoff early model ci clean
 
 all: finish
@@ -29,6 +34,7 @@ include flow/flow.mk
 include flow/eco_id_register.mk
 include flow/eco_sample_fix.mk
 include flow/eco_revision.mk
+include flow/low_power.mk
 include model/model.mk
 include checks.mk
 include timing_checks.mk

@@ -1,0 +1,93 @@
+# Release 2.0, the power recovery: a new layout from release 1.2's RTL with the SRAM clock
+# gates and register gating of its own patch. The flow is the same as release 1.0's, with
+# the variant's placement and clock tree steps, in a folder of its own.
+LP_PNR_DIR := $(LP_DIR)/nts
+LP_VIEWS_DIR = $(LP_PNR_DIR)/views
+LP_PATCHES = $(REV_PATCHES) low_power/rtl.patch low_power/tb.patch
+LP_FLOW = $(MAKE) --no-print-directory PNR_DIR=$(LP_PNR_DIR) NETLIST=$(LP_SYNTH_DIR)/nts.v FLOW_VARIANT=low_power
+
+.PHONY: low-power low-power-src low-power-synth low-power-place low-power-route low-power-views low-power-committed-views
+
+low-power-src: $(LP_SRC)/patched
+
+$(LP_SRC)/patched: $(LP_PATCHES) $(wildcard rtl/*.sv) $(wildcard tb/*.sv)
+	rm -rf $(LP_SRC) && mkdir -p $(LP_SRC)
+	cp -r rtl tb $(LP_SRC)/
+	for patch in $(LP_PATCHES); do patch -s -d $(LP_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	touch $@
+
+low-power-synth: $(LP_SYNTH_DIR)/nts.v
+
+low-power-place: $(LP_SYNTH_DIR)/nts.v
+	$(LP_FLOW) place
+
+low-power-route: $(LP_SYNTH_DIR)/nts.v
+	$(LP_FLOW) route
+
+low-power: $(LP_SYNTH_DIR)/nts.v
+	$(LP_FLOW) finish
+
+low-power-views: low-power
+	$(LP_FLOW) views
+
+# committed copies of release 2.0's abstract and timing views
+LP_COMMITTED_VIEWS = views/low_power/nts.lef views/low_power/nts_slow.lib views/low_power/nts_fast.lib
+
+low-power-committed-views: low-power-views
+	mkdir -p views/low_power
+	for view in $(notdir $(LP_COMMITTED_VIEWS)); do cp $(LP_VIEWS_DIR)/$$view views/low_power/$$view || exit 1; done
+
+# the abstract keeps release 1.2's outline and pins, so that the block drops into the same place
+LP_ABSTRACT ?= views/low_power/nts.lef
+
+.PHONY: compare-abstract
+compare-abstract: scripts/compare_abstract.py scripts/lef_abstract.py
+	python3 scripts/compare_abstract.py $(LP_ABSTRACT) views/$(REV_NAME)/nts.lef
+
+# the project's own checks on the release 2.0 layout
+LP_FLAT_RUN = $(BUILD)/signoff/nts_low_power
+
+.PHONY: low-power-checks low-power-timing-checks low-power-read-views signoff-2.0
+
+low-power-checks: low-power $(LP_SRC)/patched
+	@status=0; \
+	for check in scan-shift xcheck check-layout; do \
+	  $(MAKE) --no-print-directory $$check CHECKS_FROM=$(LP_PNR_DIR) CHECKS_DIR=$(LP_DIR)/checks FLAT_RUN=$(LP_FLAT_RUN) CHECK_SPARE_GROUPS=60 \
+	    XCHECK_RTL='$(LP_SRC)/rtl/*.sv sim/cells/tie_models.sv' || { echo "make low-power-checks: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
+low-power-timing-checks:
+	$(MAKE) --no-print-directory output-reading capture-timing FLAT_RUN=$(LP_FLAT_RUN) \
+	  TIMING_CHECKS_DIR=$(LP_DIR)/timing_checks
+
+low-power-read-views:
+	$(MAKE) --no-print-directory read-views FLAT_RUN=$(LP_FLAT_RUN) READ_VIEWS_DIR=$(LP_DIR)/read_views \
+	  READ_VIEWS_FROM=views/low_power
+
+# release 2.0's whole sign-off under its own configuration, its own checks, and the earlier
+# releases' layouts against their MD5s
+signoff-2.0: low-power low-power-views
+	@status=0; \
+	signoff run signoff/nts_low_power.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	for target in empty-queue empty-queue-mutant low-power-checks low-power-timing-checks low-power-read-views \
+	    compare-abstract layout-md5; do \
+	  $(MAKE) --no-print-directory $$target || { echo "make signoff-2.0: $$target failed"; status=1; }; \
+	done; \
+	exit $$status
+
+# release 2.0 picture, SRAM clock gates marked
+.PHONY: low-power-picture
+low-power-picture: doc/images/layout_release_2.0.png
+
+$(LP_PNR_DIR)/route_marked.png: scripts/picture.tcl $(LP_PNR_DIR)/6_final.def
+	mkdir -p $(LP_PNR_DIR)/logs
+	PICTURE_DEF=$(LP_PNR_DIR)/6_final.def PICTURE_PNG=$@ PICTURE_MARK_CELLS='*u_clock_gate.u_icg *u_read_gate.u_icg *u_write_gate.u_icg' \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_splash -exit scripts/picture.tcl > $(LP_PNR_DIR)/logs/route_picture.log 2>&1 \
+	  || { tail -n 20 $(LP_PNR_DIR)/logs/route_picture.log; exit 1; }
+	grep '^picture:' $(LP_PNR_DIR)/logs/route_picture.log
+
+doc/images/layout_release_2.0.png: $(LP_PNR_DIR)/route_marked.png
+	cp $< $@
+
+picture: doc/images/layout_release_2.0.png
