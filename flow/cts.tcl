@@ -29,7 +29,14 @@ set clock_net [[$block findBTerm clk] getNet]
 # register tree below.
 set sram_clock_pins {fakeram_256x64 clk fakeregfile_128x64 {rclk wclk}}
 set sram_pins {}
+set sram_gates {}
+if {$flow_variant ne ""} {
+  source [file dirname [info script]]/${flow_variant}_cts.tcl
+}
 foreach inst [$block getInsts] {
+  if {$flow_variant ne ""} {
+    break
+  }
   set master [[$inst getMaster] getName]
   if {![dict exists $sram_clock_pins $master]} {
     continue
@@ -54,7 +61,7 @@ puts "cts: [llength $sram_pins] sram clock pins taken off clk"
 set gate_x4 [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
 set gates 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "ICGx2_ASAP7_75t_L"} {
+  if {[[$inst getMaster] getName] eq "ICGx2_ASAP7_75t_L" && [lsearch -exact $sram_gates $inst] < 0} {
     $inst swapMaster $gate_x4
     incr gates
   }
@@ -119,9 +126,12 @@ if {[dict size $leaf_buffers] == 0} {
 }
 
 set sram_count 0
+if {$flow_variant ne ""} {
+  set sram_count [hang_sram_gates $leaf_buffers]
+}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {![dict exists $sram_clock_pins $master]} {
+  if {$flow_variant ne "" || ![dict exists $sram_clock_pins $master]} {
     continue
   }
   set pins [lmap pin [dict get $sram_clock_pins $master] {$inst findITerm $pin}]
@@ -150,7 +160,7 @@ foreach inst [$block getInsts] {
 }
 global_connect
 detailed_placement
-puts "cts: $sram_count sram clock buffers beside [dict size $leaf_buffers] ungated leaf buffers"
+puts "cts: $sram_count sram clock buffers or gates beside [dict size $leaf_buffers] ungated leaf buffers"
 
 # port budgets from the tree
 # The SDC is read once more, now with the tree built, so that every port delay takes

@@ -7,8 +7,13 @@ export NETLIST SDC_FILE SHIFT_SDC_FILE
 PNR_LOGS = $(PNR_DIR)/logs
 FLOW_COMMON = flow/settings.tcl $(PLATFORM_DIR)/platform.tcl $(SDC_FILE)
 
+# a variant's own steps in placement and the clock tree
+FLOW_VARIANT ?=
+VARIANT_PLACE = $(if $(FLOW_VARIANT),flow/$(FLOW_VARIANT)_place.tcl)
+VARIANT_CTS = $(if $(FLOW_VARIANT),flow/$(FLOW_VARIANT)_cts.tcl)
+
 # stages time the functional mode at the slow corner, named as sign-off names them
-run_stage = mkdir -p $(PNR_LOGS) && SIGNOFF_MODE=func SIGNOFF_ROLE=slow $(PNR) $(1) > $(PNR_LOGS)/$(2).log 2>&1 \
+run_stage = mkdir -p $(PNR_LOGS) && SIGNOFF_MODE=func SIGNOFF_ROLE=slow FLOW_VARIANT=$(FLOW_VARIANT) $(PNR) $(1) > $(PNR_LOGS)/$(2).log 2>&1 \
 	|| { tail -n 30 $(PNR_LOGS)/$(2).log; exit 1; }
 
 .PHONY: check-floorplan picture gds committed-views read-views pins
@@ -26,7 +31,7 @@ $(PNR_DIR)/1_2_scan.odb: flow/scan_swap.tcl $(FLOW_COMMON) $(PNR_DIR)/1_1_floorp
 $(PNR_DIR)/1_3_pdn.odb: flow/pdn.tcl $(FLOW_COMMON) $(PNR_DIR)/1_2_scan.odb
 	$(call run_stage,flow/pdn.tcl,1_3_pdn)
 
-$(PNR_DIR)/2_place.odb $(PNR_DIR)/2_place.def $(PNR_DIR)/scan_chains.txt &: flow/place.tcl $(FLOW_COMMON) $(PNR_DIR)/1_3_pdn.odb
+$(PNR_DIR)/2_place.odb $(PNR_DIR)/2_place.def $(PNR_DIR)/scan_chains.txt &: flow/place.tcl $(VARIANT_PLACE) $(FLOW_COMMON) $(PNR_DIR)/1_3_pdn.odb
 	$(call run_stage,flow/place.tcl,2_place)
 
 $(PNR_DIR)/place.png: scripts/picture.tcl $(PNR_DIR)/2_place.def
@@ -52,7 +57,7 @@ route: $(PNR_DIR)/5_route.odb
 
 finish: $(PNR_DIR)/6_final.v gds
 
-$(PNR_DIR)/3_cts.odb $(PNR_DIR)/3_cts.def &: flow/cts.tcl $(FLOW_COMMON) $(SHIFT_SDC_FILE) $(PNR_DIR)/2_place.odb
+$(PNR_DIR)/3_cts.odb $(PNR_DIR)/3_cts.def &: flow/cts.tcl $(VARIANT_CTS) $(FLOW_COMMON) $(SHIFT_SDC_FILE) $(PNR_DIR)/2_place.odb
 	$(call run_stage,flow/cts.tcl,3_cts)
 
 $(PNR_DIR)/4_groute.odb $(PNR_DIR)/4_groute.def &: flow/global_route.tcl $(FLOW_COMMON) $(PNR_DIR)/3_cts.odb

@@ -149,6 +149,11 @@ for {set chain 0} {$chain < 16} {incr chain} {
 close $chain_file
 puts "scan: 16 chains stitched, [llength $chain_flops(0)] to [llength $chain_flops(14)] flops in clk, [llength $chain_flops(15)] in pclk"
 
+# the variant's own cells
+if {$flow_variant ne ""} {
+  source [file dirname [info script]]/${flow_variant}_place.tcl
+}
+
 # repair and legalize
 # Every tie load gets a tie cell of its own next to it, in place of buffer trees on the
 # two constant nets.

@@ -3,6 +3,7 @@ source $::env(PLATFORM_DIR)/platform.tcl
 set design nts
 set results $::env(PNR_DIR)
 set tap_cell TAPCELL_ASAP7_75t_L
+set flow_variant [expr {[info exists ::env(FLOW_VARIANT)] ? $::env(FLOW_VARIANT) : ""}]
 
 proc read_libraries {} {
   foreach lib $::SLOW_LIB_FILES {
