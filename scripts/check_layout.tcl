@@ -72,6 +72,7 @@ set port_groups {
   clk {cluster*_rx_* link*_rx_* step_sync} {cluster*_tx_* link*_tx_*}
   pclk {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*} {apb_prdata* apb_pready apb_pslverr}
 }
+set port_register_names {}
 foreach {clock inputs outputs} $port_groups {
   set clock_pin [dict create]
   foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
@@ -88,6 +89,7 @@ foreach {clock inputs outputs} $port_groups {
       dict set port_registers $cell [get_property [dict get $clock_pin $cell] arrival_max_rise]
     }
   }
+  set port_register_names [concat $port_register_names [dict keys $port_registers]]
   set count [dict size $port_registers]
   if {$count == 0} {
     fail "no $clock port registers found"
@@ -214,8 +216,117 @@ if {$stripe_tracks == 0} {
   fail "no power stripes above M3"
 }
 
+# spare groups
+# Where a layout carries spare groups (CHECK_SPARE_GROUPS gives their number), the port
+# registers and SRAM input pins must have a group within the port pitch of 25 um on
+# average and within 60 um at worst, and every point of the centre column a group within
+# half the column pitch. The groups stand in the free spans between macros, so a pin half
+# way down a macro edge is farther. Distances are Manhattan, as the wire of a fix runs.
+if {[info exists ::env(CHECK_SPARE_GROUPS)]} {
+  set spare_cells {NAND2x1 NOR2x1 INVx2 AOI21x1 OAI21x1 AO22x1 XOR2x1 BUFx4}
+  set groups {}
+  set incomplete 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^spare_(\d+)_tie$} [$inst getName] -> group]} {
+      continue
+    }
+    set box [$inst getBBox]
+    lappend groups [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    foreach index {0 1 2 3 4 5 6 7} cell $spare_cells {
+      set spare [$block findInst spare_${group}_$index]
+      if {$spare eq "NULL" || ![string match ${cell}_* [[$spare getMaster] getName]]} {
+        incr incomplete
+      }
+    }
+  }
+  puts [format "spare groups: %d (expected %d), %d cells missing or changed" [llength $groups] \
+    $::env(CHECK_SPARE_GROUPS) $incomplete]
+  if {[llength $groups] != $::env(CHECK_SPARE_GROUPS) || $incomplete > 0} {
+    fail [format "%d spare groups with %d cells missing or changed, %d groups expected" [llength $groups] \
+      $incomplete $::env(CHECK_SPARE_GROUPS)]
+  }
+
+  proc spare_distance {x y} {
+    set best 1e9
+    foreach group $::groups {
+      lassign $group group_x group_y
+      set best [expr {min($best, abs($group_x - $x) + abs($group_y - $y))}]
+    }
+    return $best
+  }
+
+  proc worst_distance {kind points mean_limit limit} {
+    if {[llength $::groups] == 0} {
+      return
+    }
+    set worst 0.0
+    set worst_name ""
+    set total 0.0
+    foreach {name x y} $points {
+      set distance [spare_distance $x $y]
+      set total [expr {$total + $distance}]
+      if {$distance > $worst} {
+        set worst $distance
+        set worst_name $name
+      }
+    }
+    set count [expr {[llength $points] / 3}]
+    if {$count == 0} {
+      fail "no $kind to measure spare distances from"
+      return
+    }
+    set mean [expr {$total / $count}]
+    puts [format "spare distance from %d %s: mean %.1f um (limit %.0f um), farthest %.1f um at %s (limit %.0f um)" \
+      $count $kind $mean $mean_limit $worst $worst_name $limit]
+    if {$mean > $mean_limit} {
+      fail [format "%s are %.1f um from the nearest spare group on average" $kind $mean]
+    }
+    if {$worst > $limit} {
+      fail [format "%s %s is %.1f um from the nearest spare group" $kind $worst_name $worst]
+    }
+  }
+
+  set points {}
+  foreach name $port_register_names {
+    set box [[$block findInst $name] getBBox]
+    lappend points $name [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  }
+  worst_distance "port registers" $points 25.0 60.0
+
+  set points {}
+  set core [$block getCoreArea]
+  set middle [expr {([$core xMin] + [$core xMax]) / 2}]
+  set column_x0 [$core xMin]
+  set column_x1 [$core xMax]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMax] <= $middle && [$box xMax] > $column_x0} {
+      set column_x0 [$box xMax]
+    }
+    if {[$box xMin] >= $middle && [$box xMin] < $column_x1} {
+      set column_x1 [$box xMin]
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ne "CLOCK"} {
+        lassign [$iterm getAvgXY] found x y
+        lappend points [$inst getName]/[[$iterm getMTerm] getName] [expr {$x / $dbu}] [expr {$y / $dbu}]
+      }
+    }
+  }
+  worst_distance "SRAM input pins" $points 25.0 60.0
+
+  set points {}
+  for {set y [$core yMin]} {$y <= [$core yMax]} {incr y [expr {int($dbu)}]} {
+    lappend points [format "centre column y %.0f um" [expr {$y / $dbu}]] [expr {$middle / $dbu}] [expr {$y / $dbu}]
+  }
+  worst_distance "centre column points" $points 50.0 50.0
+}
+
 if {[llength $failures]} {
   puts "CHECK-LAYOUT FAIL: [join $failures {; }]"
   exit 1
 }
-puts "CHECK-LAYOUT PASS: vt mix, utilization, clock tree, port skew and stripes"
+puts "CHECK-LAYOUT PASS: vt mix, utilization, clock tree, port skew, stripes[expr {[info exists ::env(CHECK_SPARE_GROUPS)] ? { and spare groups} : {}}]"

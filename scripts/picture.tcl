@@ -156,6 +156,43 @@ if {[info exists ::env(PICTURE_MARK_NETS)]} {
   puts "picture: [llength $names] rerouted nets marked with $dots dots"
 }
 
+# release 2.0 sram clock gates and spare groups
+if {[info exists ::env(PICTURE_MARK_CELLS)]} {
+  set colour {gate yellow spare magenta}
+  set counts {gate 0 spare 0}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set kind ""
+    foreach pattern $::env(PICTURE_MARK_CELLS) {
+      if {[string match $pattern $name]} {
+        set kind gate
+      }
+    }
+    if {$kind eq "" && [string match spare_*_tie $name]} {
+      set kind spare
+    }
+    if {$kind eq ""} {
+      continue
+    }
+    gui::highlight_inst $name [expr {$kind eq "gate" ? 1 : 4}]
+    set box [$inst getBBox]
+    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    add_label -position [list $x $y] -color black -size 9 "\u25cf"
+    add_label -position [list $x $y] -color [dict get $colour $kind] -size 6 "\u25cf"
+    dict incr counts $kind
+  }
+  lassign [ord::get_die_area] die_left die_bottom die_right die_top
+  set key_x [expr {$die_right + 8 * $bin}]
+  set key_y [expr {$die_bottom + 0.2 * ($die_top - $die_bottom)}]
+  add_label -position [list $key_x $key_y] -anchor "left center" -color yellow -size 9 "\u25cf SRAM clock gate"
+  add_label -position [list $key_x [expr {$key_y - 7 * $bin}]] -anchor "left center" -color magenta -size 9 "\u25cf spare group"
+  puts "picture: [dict get $counts gate] sram clock gates and [dict get $counts spare] spare groups marked"
+  if {[dict get $counts gate] == 0 || [dict get $counts spare] == 0} {
+    error "no sram clock gates or spare groups found in $def_file"
+  }
+}
+
 # Four pixels a bin keep the bins whole. The picture is 1000 pixels wide, so it runs
 # past the east edge and the legend stays off the macros.
 set resolution [expr {$bin / 4}]
