@@ -89,9 +89,9 @@ revision-diff: scripts/def_diff.py eco/$(REV_NAME)/changed_nets.txt $(ECO_PNR_DI
 	python3 scripts/def_diff.py $(ECO_PNR_DIR)/6_final.def $(REV_PNR_DIR)/6_final.def --allowed eco/$(REV_NAME)/changed_nets.txt \
 	  > $(REV_PNR_DIR)/reports/def_diff.txt; status=$$?; cat $(REV_PNR_DIR)/reports/def_diff.txt; exit $$status
 
-# release 1.0 and 1.1 layouts as their releases left them
+# release 1.0, 1.1 and 1.2 layouts as their releases left them
 .PHONY: layout-md5
-layout-md5: runs/layouts.md5 $(PNR_DIR)/6_final.def $(ECO_PNR_DIR)/6_final.def
+layout-md5: runs/layouts.md5 $(PNR_DIR)/6_final.def $(ECO_PNR_DIR)/6_final.def $(REV_PNR_DIR)/6_final.def
 	@status=0; \
 	while read -r sum release path; do \
 	  case "$$sum" in '#'*|'') continue;; esac; \
@@ -144,3 +144,17 @@ doc/images/layout_release_1.2.png: $(REV_PNR_DIR)/route_marked.png
 	cp $< $@
 
 picture: doc/images/layout_release_1.2.png
+
+# The metal-only stage must stop on a fault list line that it cannot read. This runs the
+# stage in a scratch folder on a list whose second line lacks a coordinate, and passes only
+# when the stage stops with that line's number.
+.PHONY: revision-avoid-check
+revision-avoid-check: $(ECO_PNR_DIR)/6_final.def
+	@dir=$(REV_DIR)/avoid_check; rm -rf $$dir; mkdir -p $$dir/reports; cp tests/cases/eco_avoid/short_line.txt $$dir/avoid.txt; \
+	$(REV_ROUTE) PNR_DIR=$$dir ECO_AVOID=$$dir/avoid.txt $(PNR) flow/eco_revision.tcl > $$dir/eco_revision.log 2>&1; status=$$?; \
+	grep -o 'avoid.txt line [0-9]* is not a layer and four coordinates.*' $$dir/eco_revision.log; \
+	if [ $$status -ne 0 ] && grep -q 'avoid.txt line 2 is not a layer and four coordinates' $$dir/eco_revision.log; then \
+	  echo "revision-avoid-check: the stage stops on the unreadable line"; \
+	else \
+	  echo "revision-avoid-check: FAIL, the stage did not stop on line 2 (see $$dir/eco_revision.log)"; exit 1; \
+	fi

@@ -145,12 +145,21 @@ puts "eco: $keep_out keep-out shapes"
 if {[info exists ::env(ECO_AVOID)] && [file exists $::env(ECO_AVOID)]} {
   set channel [open $::env(ECO_AVOID)]
   set avoided 0
+  set number 0
   foreach line [split [read $channel] \n] {
-    if {[llength $line] != 5} {
+    incr number
+    if {[string trim $line] eq ""} {
       continue
+    }
+    if {[llength $line] != 5 || ![string is integer -strict [lindex $line 1]] || ![string is integer -strict [lindex $line 2]]
+        || ![string is integer -strict [lindex $line 3]] || ![string is integer -strict [lindex $line 4]]} {
+      error "$::env(ECO_AVOID) line $number is not a layer and four coordinates: $line"
     }
     lassign $line name x0 y0 x1 y1
     set layer [$tech findLayer $name]
+    if {$layer eq "NULL"} {
+      error "$::env(ECO_AVOID) line $number names no layer of the technology: $line"
+    }
     set margin [expr {2 * [$layer getPitch]}]
     odb::dbObstruction_create $block $layer [expr {$x0 - $margin}] [expr {$y0 - $margin}] \
       [expr {$x1 + $margin}] [expr {$y1 + $margin}]
