@@ -151,29 +151,46 @@ revision-mutants: $(REV_SRC)/patched
 	$(MAKE) --no-print-directory eco-mutants MUTANT_SRC=$(REV_SRC) MUTANT_WORK=$(REV_DIR)/mutants \
 	  ECO_MUTANTS=tests/cases/revision_mutants
 
-# Release 2.0's empty queue bench: one flit at a time into an empty queue memory, whose
-# read clock gate must pass the first read. It passes on release 2.0's copy, and must fail
-# on the mutant whose read clock enable comes one cycle late.
+# Release 2.0's empty queue bench on release 2.0's copy, at each depth. Besides the flit checks
+# it counts the edges of the 48 gated SRAM clocks, which must stay still in every idle window.
 EMPTY_QUEUE_WORK = $(LP_DIR)/empty_queue
+EMPTY_QUEUE_DEPTHS ?= 18 4 20
+EMPTY_QUEUE_MUTANTS ?= tests/cases/empty_queue
 EMPTY_QUEUE_RUN = poppy sim rtl/*.sv $(abspath $(wildcard sim/models/*.sv) sim/cells/icg_model.sv sim/cells/tie_models.sv \
   tests/empty_queue/empty_queue_tb.sv) --top empty_queue_tb --timescale 1ns/1ps --seed $(SIM_SEED) --threads $(THREADS)
 
 .PHONY: empty-queue empty-queue-mutant
 
 empty-queue: $(LP_SRC)/patched
-	@dir=$(EMPTY_QUEUE_WORK)/design; rm -rf $$dir; mkdir -p $$dir; cp -r $(LP_SRC)/rtl $$dir/; \
-	(cd $$dir && $(EMPTY_QUEUE_RUN) < /dev/null > sim.log 2>&1); status=$$?; \
-	grep '^EMPTY-QUEUE latency' $$dir/sim.log | awk '{print $$5}' | sort | uniq -c | sed 's/^/latency cycles: /'; \
-	tail -n 1 $$dir/sim.log; \
-	[ $$status -eq 0 ] && [ "$$(tail -n 1 $$dir/sim.log)" = "EMPTY-QUEUE PASS" ]
+	@failed=0; \
+	for depth in $(EMPTY_QUEUE_DEPTHS); do \
+	  dir=$(EMPTY_QUEUE_WORK)/design_$$depth; rm -rf $$dir; mkdir -p $$dir; cp -r $(LP_SRC)/rtl $$dir/; \
+	  (cd $$dir && $(EMPTY_QUEUE_RUN) -D NTS_TSI_DEPTH=$$depth < /dev/null > sim.log 2>&1); status=$$?; \
+	  echo "TSI_DEPTH $$depth"; \
+	  grep '^EMPTY-QUEUE latency' $$dir/sim.log | awk '{print $$5}' | sort | uniq -c | sed 's/^/latency cycles: /'; \
+	  grep -E '^EMPTY-QUEUE (idle|windows|busy) ' $$dir/sim.log; \
+	  tail -n 1 $$dir/sim.log; \
+	  [ $$status -eq 0 ] && [ "$$(tail -n 1 $$dir/sim.log)" = "EMPTY-QUEUE PASS" ] || failed=1; \
+	done; \
+	exit $$failed
 
+# Every patch in EMPTY_QUEUE_MUTANTS on its own copy, with assertions off. A mutant is caught when
+# the bench exits non-zero with a FAIL verdict, and a surviving mutant, a patch that does not
+# apply or an empty list fails the target.
 empty-queue-mutant: $(LP_SRC)/patched
-	@dir=$(EMPTY_QUEUE_WORK)/late_read_enable; rm -rf $$dir; mkdir -p $$dir; cp -r $(LP_SRC)/rtl $$dir/; \
-	patch -s -d $$dir -p1 --no-backup-if-mismatch < tests/cases/empty_queue/late_read_enable.patch || exit 1; \
-	(cd $$dir && $(EMPTY_QUEUE_RUN) --no-assert < /dev/null > sim.log 2>&1); status=$$?; \
-	tail -n 1 $$dir/sim.log; \
-	if [ $$status -ne 0 ] && tail -n 1 $$dir/sim.log | grep -q '^EMPTY-QUEUE FAIL: '; then \
-	  echo "empty-queue-mutant: caught"; \
-	else \
-	  echo "empty-queue-mutant: SURVIVED"; exit 1; \
-	fi
+	@caught=0; survived=0; broken=0; \
+	for patch in $(wildcard $(EMPTY_QUEUE_MUTANTS)/*.patch); do \
+	  name=$$(basename $$patch .patch); dir=$(EMPTY_QUEUE_WORK)/$$name; rm -rf $$dir; mkdir -p $$dir; \
+	  cp -r $(LP_SRC)/rtl $$dir/; \
+	  if ! patch -s -d $$dir -p1 --no-backup-if-mismatch < $$patch > $$dir/patch.log 2>&1; then \
+	    echo "broken    $$name: the patch does not apply (see $$dir/patch.log)"; broken=$$((broken + 1)); continue; \
+	  fi; \
+	  (cd $$dir && $(EMPTY_QUEUE_RUN) --no-assert < /dev/null > sim.log 2>&1); status=$$?; \
+	  if [ $$status -ne 0 ] && tail -n 1 $$dir/sim.log | grep -q '^EMPTY-QUEUE FAIL: '; then \
+	    echo "caught    $$name: $$(tail -n 1 $$dir/sim.log)"; caught=$$((caught + 1)); \
+	  else \
+	    echo "SURVIVED  $$name: $$(tail -n 1 $$dir/sim.log)"; survived=$$((survived + 1)); \
+	  fi; \
+	done; \
+	echo "empty-queue-mutant: $$caught caught, $$survived survived, $$broken broken"; \
+	[ $$survived -eq 0 ] && [ $$broken -eq 0 ] && [ $$caught -gt 0 ]
