@@ -21,6 +21,13 @@ module empty_queue_tb;
   localparam int CREDIT_RETURN_DELAY = 3;
   localparam int GAPS = 10;
 
+  // A queue's count falls at the edge that puts its flit on the tx pins, one cycle after its tx
+  // credit, so its read clock makes its last edge there. The settle cycles are margin only.
+  localparam int IDLE_SETTLE = 4;
+  localparam int IDLE_CYCLES = 48;
+  localparam int WINDOWS = 1 + PORTS + GAPS + PORTS + 1;
+  localparam logic [11:0] TABLE_CMD = 12'h028;
+
   logic clk = 1'b0;
   logic pclk = 1'b0;
   logic rst_n = 1'b0;
@@ -127,6 +134,35 @@ module empty_queue_tb;
     .link15_tx_credit(tx_credit[15])
   );
 
+  // gated sram clocks at the macro pins
+  wire [PORTS-1:0] slot_clock;
+  wire [PORTS-1:0] read_clock;
+  wire [PORTS-1:0] write_clock;
+
+`define SRAM_CLOCKS(port, input_name, output_name) \
+  assign slot_clock[port] = dut.output_name.u_slot_ram.u_macro.clk; \
+  assign read_clock[port] = dut.input_name.u_voq_ram.u_macro.rclk; \
+  assign write_clock[port] = dut.input_name.u_voq_ram.u_macro.wclk;
+
+  `SRAM_CLOCKS(0, u_input_00, u_output_00)
+  `SRAM_CLOCKS(1, u_input_01, u_output_01)
+  `SRAM_CLOCKS(2, u_input_02, u_output_02)
+  `SRAM_CLOCKS(3, u_input_03, u_output_03)
+  `SRAM_CLOCKS(4, u_input_04, u_output_04)
+  `SRAM_CLOCKS(5, u_input_05, u_output_05)
+  `SRAM_CLOCKS(6, u_input_06, u_output_06)
+  `SRAM_CLOCKS(7, u_input_07, u_output_07)
+  `SRAM_CLOCKS(8, u_input_08, u_output_08)
+  `SRAM_CLOCKS(9, u_input_09, u_output_09)
+  `SRAM_CLOCKS(10, u_input_10, u_output_10)
+  `SRAM_CLOCKS(11, u_input_11, u_output_11)
+  `SRAM_CLOCKS(12, u_input_12, u_output_12)
+  `SRAM_CLOCKS(13, u_input_13, u_output_13)
+  `SRAM_CLOCKS(14, u_input_14, u_output_14)
+  `SRAM_CLOCKS(15, u_input_15, u_output_15)
+
+`undef SRAM_CLOCKS
+
   always #(CLK_PERIOD / 2.0) clk = ~clk;
   always #(PCLK_PERIOD / 2.0) pclk = ~pclk;
 
@@ -157,6 +193,35 @@ module empty_queue_tb;
   int flits_seen;
   int serial;
   bit finished;
+
+  // an X on a gated clock counts as an edge too
+  longint slot_edges [PORTS];
+  longint read_edges [PORTS];
+  longint write_edges [PORTS];
+  longint slot_mark [PORTS];
+  longint read_mark [PORTS];
+  longint write_mark [PORTS];
+  string window_name;
+  longint window_edge;
+  int windows;
+  longint idle_cycles;
+  longint idle_slot;
+  longint idle_read;
+  longint idle_write;
+  int busy_flits;
+  longint busy_read;
+  longint busy_write;
+  int busy_commands;
+  longint busy_slot;
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_edges
+    always @(posedge slot_clock[p])
+      slot_edges[p]++;
+    always @(posedge read_clock[p])
+      read_edges[p]++;
+    always @(posedge write_clock[p])
+      write_edges[p]++;
+  end
 
   function automatic void fail(string message);
     errors++;
@@ -294,14 +359,127 @@ module empty_queue_tb;
     serial++;
   endfunction
 
-  task automatic wait_idle();
+  function automatic int flits_in_flight();
+    int count;
+    count = flits_pending();
+    foreach (plan_valid[p])
+      if (plan_valid[p])
+        count++;
+    return count;
+  endfunction
+
+  task automatic wait_flits();
     int guard;
     guard = 0;
-    while ((flits_pending() > 0 || returns.size() > 0) && guard < 200) begin
+    while (flits_pending() > 0 && guard < 200) begin
       @(posedge clk);
       guard++;
     end
-    repeat (16) @(posedge clk);
+    repeat (IDLE_SETTLE) @(posedge clk);
+  endtask
+
+  task automatic wait_returns();
+    int guard;
+    guard = 0;
+    while (returns.size() > 0 && guard < 200) begin
+      @(posedge clk);
+      guard++;
+    end
+  endtask
+
+  function automatic void set_marks();
+    slot_mark = slot_edges;
+    read_mark = read_edges;
+    write_mark = write_edges;
+  endfunction
+
+  // busy stretch since the last window
+  function automatic void check_busy(string name, int source, int written, int target);
+    for (int p = 0; p < PORTS; p++) begin
+      longint slot_count;
+      longint read_count;
+      longint write_count;
+      slot_count = slot_edges[p] - slot_mark[p];
+      read_count = read_edges[p] - read_mark[p];
+      write_count = write_edges[p] - write_mark[p];
+      if (p == source) begin
+        if (write_count != written)
+          fail($sformatf("%s: wclk of input %0d has %0d edges for %0d flits written", name, p, write_count, written));
+        if (read_count < written)
+          fail($sformatf("%s: rclk of input %0d has %0d edges for %0d flits read", name, p, read_count, written));
+        busy_flits += written;
+        busy_read += read_count;
+        busy_write += write_count;
+      end else begin
+        if (read_count != 0)
+          fail($sformatf("%s: rclk of idle input %0d has %0d edges", name, p, read_count));
+        if (write_count != 0)
+          fail($sformatf("%s: wclk of idle input %0d has %0d edges", name, p, write_count));
+      end
+      if (p == target) begin
+        if (slot_count < 1)
+          fail($sformatf("%s: slot clock of output %0d has no edge for its table command", name, p));
+        busy_commands++;
+        busy_slot += slot_count;
+      end else if (slot_count != 0) begin
+        fail($sformatf("%s: slot clock of idle output %0d has %0d edges", name, p, slot_count));
+      end
+    end
+  endfunction
+
+  // windows open and close in the low half of clk, away from the gated edges
+  function automatic void open_window(string name);
+    if (flits_in_flight() > 0)
+      fail($sformatf("idle window %s opens with %0d flits in flight", name, flits_in_flight()));
+    window_name = name;
+    window_edge = edge_count;
+    set_marks();
+  endfunction
+
+  function automatic void close_window();
+    longint cycles;
+    cycles = edge_count - window_edge;
+    if (cycles < IDLE_CYCLES)
+      fail($sformatf("idle window %s lasts %0d cycles, expected at least %0d", window_name, cycles, IDLE_CYCLES));
+    for (int p = 0; p < PORTS; p++) begin
+      longint slot_count;
+      longint read_count;
+      longint write_count;
+      slot_count = slot_edges[p] - slot_mark[p];
+      read_count = read_edges[p] - read_mark[p];
+      write_count = write_edges[p] - write_mark[p];
+      if (slot_count != 0)
+        fail($sformatf("idle window %s: slot clock of output %0d has %0d edges in %0d cycles",
+                       window_name, p, slot_count, cycles));
+      if (read_count != 0)
+        fail($sformatf("idle window %s: rclk of input %0d has %0d edges in %0d cycles",
+                       window_name, p, read_count, cycles));
+      if (write_count != 0)
+        fail($sformatf("idle window %s: wclk of input %0d has %0d edges in %0d cycles",
+                       window_name, p, write_count, cycles));
+      idle_slot += slot_count;
+      idle_read += read_count;
+      idle_write += write_count;
+    end
+    windows++;
+    idle_cycles += cycles;
+    set_marks();
+  endfunction
+
+  task automatic idle_window(string name);
+    open_window(name);
+    repeat (IDLE_CYCLES) @(negedge clk);
+    close_window();
+  endtask
+
+  // the next case plans its flits in the high half of clk, as drive_inputs runs at negedge
+  task automatic finish_case(string name, int source, int written);
+    wait_flits();
+    @(negedge clk);
+    check_busy(name, source, written, -1);
+    idle_window(name);
+    wait_returns();
+    @(posedge clk);
   endtask
 
   task automatic apb_read(input logic [11:0] address, output logic [31:0] data, output bit served);
@@ -332,6 +510,47 @@ module empty_queue_tb;
     apb_penable = 0;
   endtask
 
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data, output bit served);
+    int waited;
+    @(negedge pclk);
+    apb_psel = 1;
+    apb_penable = 0;
+    apb_pwrite = 1;
+    apb_paddr = address;
+    apb_pwdata = data;
+    @(negedge pclk);
+    apb_penable = 1;
+    served = 0;
+    waited = 0;
+    forever begin
+      @(posedge pclk);
+      waited++;
+      if (apb_pready === 1'b1) begin
+        served = (apb_pslverr === 1'b0);
+        break;
+      end
+      if (waited > 200)
+        break;
+    end
+    @(negedge pclk);
+    apb_psel = 0;
+    apb_penable = 0;
+    apb_pwrite = 0;
+  endtask
+
+  // table read command
+  task automatic table_read(int target);
+    string name;
+    bit served;
+    name = $sformatf("table %0d", target);
+    apb_write(TABLE_CMD, {20'd0, 4'(target), 8'(target * 13)}, served);
+    if (!served)
+      fail($sformatf("table read of output %0d is not served", target));
+    @(negedge clk);
+    check_busy(name, -1, 0, target);
+    idle_window(name);
+  endtask
+
   task automatic expect_zero(input logic [11:0] address, input string name);
     logic [31:0] data;
     bit served;
@@ -347,11 +566,19 @@ module empty_queue_tb;
       return;
     finished = 1;
     checking = 0;
-    if (errors == 0 && flits_sent > 0 && flits_seen == flits_sent) begin
+    $display("EMPTY-QUEUE idle slot %0d", idle_slot);
+    $display("EMPTY-QUEUE idle rclk %0d", idle_read);
+    $display("EMPTY-QUEUE idle wclk %0d", idle_write);
+    $display("EMPTY-QUEUE windows %0d cycles %0d", windows, idle_cycles);
+    $display("EMPTY-QUEUE busy wclk %0d rclk %0d flits %0d", busy_write, busy_read, busy_flits);
+    $display("EMPTY-QUEUE busy slot %0d commands %0d", busy_slot, busy_commands);
+    if (errors == 0 && flits_sent > 0 && flits_seen == flits_sent && windows == WINDOWS) begin
       $display("EMPTY-QUEUE PASS");
     end else begin
-      if (errors == 0)
+      if (errors == 0 && flits_seen != flits_sent)
         first_error = $sformatf("%0d of %0d flits seen", flits_seen, flits_sent);
+      else if (errors == 0)
+        first_error = $sformatf("%0d of %0d idle windows run", windows, WINDOWS);
       $error("empty queue bench failed with %0d errors", errors);
       $display("EMPTY-QUEUE FAIL: %s", first_error);
     end
@@ -384,12 +611,15 @@ module empty_queue_tb;
     checking = 1;
     while (edge_count < release_edge + 20)
       @(posedge clk);
+    @(negedge clk);
+    idle_window("reset");
+    @(posedge clk);
 
     // run stays 0, so every slot is idle for packets and no table is loaded
     for (int i = 0; i < PORTS; i++) begin
       plan_flit(i, (5 * i + 3) % PORTS);
       @(posedge clk);
-      wait_idle();
+      finish_case($sformatf("flit %0d", i), i, 1);
     end
 
     // a second flit gap cycles behind the first, into the same queue
@@ -406,10 +636,17 @@ module empty_queue_tb;
       repeat (gap) @(posedge clk);
       plan_flit(source, target);
       @(posedge clk);
-      wait_idle();
+      finish_case($sformatf("gap %0d", gap), source, 2);
     end
 
-    // nothing dropped and no credit beyond 8
+    // one table read per output
+    for (int o = 0; o < PORTS; o++)
+      table_read(o);
+
+    // nothing dropped and no credit beyond 8, and register reads leave the srams alone
+    @(negedge clk);
+    check_busy("registers", -1, 0, -1);
+    open_window("registers");
     repeat (8) @(posedge pclk);
     apb_read(12'h018, id, served);
     if (served)
@@ -418,6 +655,8 @@ module empty_queue_tb;
       fail("APB read of ID (018) is not served");
     expect_zero(12'h010, "DROP_ERR");
     expect_zero(12'h00C, "CREDIT_ERR");
+    @(negedge clk);
+    close_window();
     verdict();
   end
 
