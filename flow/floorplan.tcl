@@ -229,4 +229,9 @@ foreach edge {left right} groups [list $west $east] {
 }
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 
+# the variant's own pin places
+if {$flow_variant ne ""} {
+  source [file dirname [info script]]/${flow_variant}_floorplan.tcl
+}
+
 save_stage 1_1_floorplan

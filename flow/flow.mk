@@ -9,6 +9,7 @@ FLOW_COMMON = flow/settings.tcl $(PLATFORM_DIR)/platform.tcl $(SDC_FILE)
 
 # a variant's own steps in placement and the clock tree
 FLOW_VARIANT ?=
+VARIANT_FLOORPLAN = $(if $(FLOW_VARIANT),flow/$(FLOW_VARIANT)_floorplan.tcl)
 VARIANT_PLACE = $(if $(FLOW_VARIANT),flow/$(FLOW_VARIANT)_place.tcl)
 VARIANT_CTS = $(if $(FLOW_VARIANT),flow/$(FLOW_VARIANT)_cts.tcl)
 
@@ -22,7 +23,7 @@ floorplan: $(PNR_DIR)/1_3_pdn.odb
 
 place: $(PNR_DIR)/2_place.odb $(PNR_DIR)/place.png
 
-$(PNR_DIR)/1_1_floorplan.odb: flow/floorplan.tcl $(FLOW_COMMON) $(NETLIST)
+$(PNR_DIR)/1_1_floorplan.odb: flow/floorplan.tcl $(VARIANT_FLOORPLAN) $(FLOW_COMMON) $(NETLIST)
 	$(call run_stage,flow/floorplan.tcl,1_1_floorplan)
 
 $(PNR_DIR)/1_2_scan.odb: flow/scan_swap.tcl $(FLOW_COMMON) $(PNR_DIR)/1_1_floorplan.odb
