@@ -55,15 +55,15 @@ bench:
 
 # Sign-off of each release: its layout and views from the committed files, the sign-off
 # command under the release's own configuration, and the project's own checks on its
-# layout. make signoff signs off the newest release, release 1.2, and rebuilds releases
-# 1.0 and 1.1 on the way, since each layout starts from the one before. Every part runs
-# even when an earlier one fails, and any failure fails the target.
+# layout. make signoff signs off the newest release, release 2.0, and rebuilds releases
+# 1.0, 1.1 and 1.2 to their MD5s on the way. Every part runs even when an earlier one
+# fails, and any failure fails the target.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff-1.0 signoff-1.1 signoff-1.2
+.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-2.0
 
-signoff: signoff-1.2
+signoff: signoff-2.0
 
 signoff-1.0: finish views
 	@status=0; \

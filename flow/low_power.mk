@@ -71,7 +71,7 @@ signoff-2.0: low-power low-power-views
 	@status=0; \
 	signoff run signoff/nts_low_power.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	for target in empty-queue empty-queue-mutant low-power-checks low-power-timing-checks low-power-read-views \
-	    compare-abstract layout-md5; do \
+	    compare-abstract duty-netlist layout-md5; do \
 	  $(MAKE) --no-print-directory $$target || { echo "make signoff-2.0: $$target failed"; status=1; }; \
 	done; \
 	exit $$status
@@ -82,7 +82,7 @@ low-power-picture: doc/images/layout_release_2.0.png
 
 $(LP_PNR_DIR)/route_marked.png: scripts/picture.tcl $(LP_PNR_DIR)/6_final.def
 	mkdir -p $(LP_PNR_DIR)/logs
-	PICTURE_DEF=$(LP_PNR_DIR)/6_final.def PICTURE_PNG=$@ PICTURE_MARK_CELLS='*u_clock_gate.u_icg *u_read_gate.u_icg *u_write_gate.u_icg' \
+	PICTURE_DEF=$(LP_PNR_DIR)/6_final.def PICTURE_PNG=$@ PICTURE_MARK_CELLS='*u_slot_ram.u_clock_gate.u_icg *u_voq_ram.u_read_gate.u_icg *u_voq_ram.u_write_gate.u_icg' \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_splash -exit scripts/picture.tcl > $(LP_PNR_DIR)/logs/route_picture.log 2>&1 \
 	  || { tail -n 20 $(LP_PNR_DIR)/logs/route_picture.log; exit 1; }
 	grep '^picture:' $(LP_PNR_DIR)/logs/route_picture.log
@@ -91,3 +91,24 @@ doc/images/layout_release_2.0.png: $(LP_PNR_DIR)/route_marked.png
 	cp $< $@
 
 picture: doc/images/layout_release_2.0.png
+
+# SRAM clock duty of release 2.0 on the power workload, per phase of the bench and over the
+# third schedule's measurement window
+DUTY_DIR = $(LP_DIR)/duty
+DUTY_RUN = +test=workload +seed=1 +pclk_period_ns=10 +period_ns=0.714
+DUTY_WINDOW_NS = 28416.308 29558.708
+DUTY_ARGS = --memories $(MEMORY_MODELS) --testbench $(LP_SRC)/tb/nts_model.sv $(LP_SRC)/tb/nts_tb.sv \
+  --monitor tests/duty/duty_monitor.sv --define NTS_ID_REGISTER --plusargs "$(DUTY_RUN)" --window $(DUTY_WINDOW_NS)
+
+.PHONY: duty-netlist duty-rtl
+
+# The netlist is copied before the run, because the layout can be rerun while the simulation reads it.
+duty-netlist: $(LP_SRC)/patched
+	mkdir -p $(DUTY_DIR)/input
+	cp -p $(LP_PNR_DIR)/6_final.v $(DUTY_DIR)/input/6_final.v
+	python3 scripts/sram_duty.py --netlist $(DUTY_DIR)/input/6_final.v --kit-verilog $(KIT_VERILOG) $(DUTY_ARGS) \
+	  --simulator "$(SIM_GATES)" --work $(DUTY_DIR)/netlist
+
+duty-rtl: $(LP_SRC)/patched
+	python3 scripts/sram_duty.py --rtl $(LP_SRC)/rtl/*.sv --cells sim/cells/icg_model.sv sim/cells/tie_models.sv \
+	  $(DUTY_ARGS) --simulator "$(SIM_RTL)" --work $(DUTY_DIR)/rtl
