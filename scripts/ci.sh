@@ -35,19 +35,19 @@ step floorplan make check-floorplan THREADS="$jobs"
 step route make finish THREADS="$jobs"
 step route-check python3 scripts/check_route.py build/nts/reports
 step equivalence make eq THREADS="$jobs"
-step eco make eco THREADS="$jobs"
-step eco-route-check python3 scripts/check_route.py build/eco/id_register/nts/reports nts_id_register
-step eco-function signoff run signoff/nts_id_register.toml --only lock,design,bench -j "$jobs" --out build/signoff/ci-eco-function
+
+# Release 2.0: its flow through routing, function checks, equivalence and empty queue bench.
+# The ECO stages of releases 1.1 and 1.2 are left to make layout-md5; their mutants stay.
+step low-power make low-power THREADS="$jobs"
+step low-power-route-check python3 scripts/check_route.py build/low_power/nts/reports nts_low_power
+step low-power-function signoff run signoff/nts_low_power.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}" \
+    -j "$jobs" --out build/signoff/ci-low-power-function
+step low-power-equivalence make eq THREADS="$jobs" EQ_NETLIST=build/low_power/nts/6_final.v \
+    EQ_RTL_DIR=build/low_power/src/rtl EQ_SYNTH_DIR=build/low_power/synth
+step empty-queue make empty-queue THREADS="$jobs"
+step empty-queue-mutant make empty-queue-mutant THREADS="$jobs"
 step eco-mutants make eco-mutants THREADS="$jobs"
-step eco-equivalence make eq THREADS="$jobs" EQ_NETLIST=build/eco/id_register/nts/6_final.v \
-    EQ_RTL_DIR=build/eco/id_register/src/rtl EQ_SYNTH_DIR=build/eco/id_register/synth
-step revision make revision THREADS="$jobs"
-step revision-route-check python3 scripts/check_route.py build/eco/revision_1_2/nts/reports nts_revision_1_2
-step revision-diff make revision-diff
-step revision-function signoff run signoff/nts_revision_1_2.toml --only lock,design,bench -j "$jobs" --out build/signoff/ci-revision-function
 step revision-mutants make revision-mutants THREADS="$jobs"
-step revision-equivalence make eq THREADS="$jobs" EQ_NETLIST=build/eco/revision_1_2/nts/6_final.v \
-    EQ_RTL_DIR=build/eco/revision_1_2/src/rtl EQ_SYNTH_DIR=build/eco/revision_1_2/synth
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ] || { echo "failed steps: ${failures[*]}"; exit 1; }
