@@ -185,8 +185,8 @@ if {[info exists ::env(PICTURE_MARK_CELLS)]} {
   lassign [ord::get_die_area] die_left die_bottom die_right die_top
   set key_x [expr {$die_right + 8 * $bin}]
   set key_y [expr {$die_bottom + 0.2 * ($die_top - $die_bottom)}]
-  add_label -position [list $key_x $key_y] -anchor "left center" -color yellow -size 9 "\u25cf SRAM clock gate"
-  add_label -position [list $key_x [expr {$key_y - 7 * $bin}]] -anchor "left center" -color magenta -size 9 "\u25cf spare group"
+  add_label -position [list $key_x $key_y] -anchor "left center" -color yellow -size 9 "\u25cf gate"
+  add_label -position [list $key_x [expr {$key_y - 7 * $bin}]] -anchor "left center" -color magenta -size 9 "\u25cf spare"
   puts "picture: [dict get $counts gate] sram clock gates and [dict get $counts spare] spare groups marked"
   if {[dict get $counts gate] == 0 || [dict get $counts spare] == 0} {
     error "no sram clock gates or spare groups found in $def_file"
