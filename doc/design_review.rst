@@ -228,3 +228,49 @@ The plan for release 1.2, a metal-only revision of release 1.1's routed layout, 
 The recomputed budgets that held are derived in the specification: the area at 56% utilization, the macros' fit and the
 pin channels beside the centre column, the crossbar tracks, the 270 um wire stage, stage 4 and the credit loop, the
 static IR drop, the cell count against one sign-off level, and the Vt mix.
+
+
+The plan for release 2.0, the power recovery, was reviewed from the plan and release 1.2's records before the first
+run. The findings are P1 to P4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - P1
+     - high
+     - A target over the whole workload run rewards gating the 21.9 us in which the third schedule's tables load over
+       APB while the schedule idles, and register groups chosen from the whole run would be those that idle only
+       then. The same design would read far more under full traffic.
+     - The target is ``power_mw`` at most 260 mW over the third schedule's 1,600-cycle measurement window, in the
+       locked limits, and register groups are chosen from that window. The whole run's figure is given beside it.
+     - sign-off's power check over the window on release 2.0's layout, with the run's length in its note against
+       release 1.2's 29,897.9 ns, and the whole-run figure, in release 2.0's record
+   * - P2
+     - high
+     - A registered "memory holds a flit" flag as the read clock's enable is one cycle late for the first flit into
+       an empty memory, so the row register takes stale data and the flit is lost.
+     - The read clock's enable is taken from the count and ``slot_idle`` registers directly, and an assertion in each
+       SRAM wrapper holds every macro enable to its gate's enable.
+     - the assertions in every bench run, and ``make empty-queue``: one flit at a time into empty memories with the
+       outputs idle, which fails on the mutant with the one-cycle-late flag (``make empty-queue-mutant``)
+   * - P3
+     - medium
+     - Release 1.2's own checks include the DEF diff and the frozen table with its ECO goals, which every newly placed
+       cell fails.
+     - Release 2.0's configuration has no frozen table and no ECO goals, and its own checks are named.
+     - the whole release 2.0 sign-off, and ``make signoff-2.0``: scan-shift, xcheck, check-layout with port hold on
+       sign-off's extraction, output reading, capture timing, the read-back of its views, the comparison of its
+       abstract with release 1.2's, the empty queue bench and the MD5s of the earlier layouts
+   * - P4
+     - medium
+     - Spares taken from synthesis are placed by cell density alone and lose release 1.1's spacing, and a spare module
+       that never toggles can fail the coverage check.
+     - The flow inserts the spare groups at release 1.1's sites after the first global placement, and the revision
+       ties come from the RTL.
+     - the spare group count and distances in ``make check-layout``, and coverage in the whole sign-off

@@ -211,7 +211,7 @@ A write of TABLE_CMD with [31] at 1 writes {TABLE_DATA1, TABLE_DATA0} to word w 
 have no reset and keep their contents through both resets. STEP_COUNT wraps at 2^32.
 
 ID exists from release 1.1. Its bits [7:4] hold the major and [3:0] the minor revision, so it reads 0x11 in [7:0]
-for release 1.1 and 0x12 for release 1.2, [12:8] hold the interchange depth ``TSI_DEPTH`` (4 to 20), and [31:13] read 0. Its value is fixed
+for release 1.1, 0x12 for release 1.2 and 0x20 for release 2.0, [12:8] hold the interchange depth ``TSI_DEPTH`` (4 to 20), and [31:13] read 0. Its value is fixed
 by the layout and no reset changes it. In release 1.0, 0x018 is outside the register map. Software reads ID before
 it loads slot tables, because the hold indexes of a table must stay below the depth.
 

@@ -848,3 +848,70 @@ coupling wires), and at most 2 cells added and 2 removed. The frozen figures cou
 drives a net, so the two spare ties that take over bits 0 and 1 count as added and the two ties left open as
 removed, while placement and base layers show every cell in its place. ``make revision-diff`` compares the two
 DEFs: every section but the nets must be equal, and the nets that differ must be exactly those of the list.
+
+Release 2.0
+-----------
+
+Release 2.0 is a new implementation from RTL that gates the SRAM clocks, with a full new mask set. Function, ports,
+outline, macro places and pin places are those of release 1.2, so the abstract's outline and pins equal release 1.2's
+and the block drops into the same place on the chip. The ID register reads revision 0x20.
+
+The reason for changing the frozen RTL is sign-off's power report of release 1.2 over the third schedule's measurement
+window (28,416.308 to 29,558.708 ns of the seed 1 workload): 328.07 mW, of which 265.65 mW in the 32 SRAMs. The SRAM
+Liberty views charge 1.345 pJ on every edge of each clock pin whatever the enables, 185.65 mW in the window, and the
+fixed 3 and 2 mW per macro of the requirements make up the remaining 80 mW. The slot SRAM works in one cycle of four
+while a schedule runs, and the queue SRAM is written only for a packet flit. The target is ``power_mw`` at most 260
+mW over that window, in ``signoff/nts_low_power.limits.toml``.
+
+================================ ===================================================================================
+step                             what is done
+================================ ===================================================================================
+patched copy                     release 1.1's and 1.2's patches, then ``low_power/rtl.patch`` and ``tb.patch``
+                                 (revision 0x20 and the testbench's expected ID), on a copy of its own
+synthesis                        the same synthesis script on that copy
+layout                           release 1.0's flow with the variant ``low_power`` (``flow/low_power_place.tcl``,
+                                 ``flow/low_power_cts.tcl``) in ``build/low_power/nts``
+views                            release 1.0's view scripts, committed in ``views/low_power/``
+================================ ===================================================================================
+
+Releases 1.0, 1.1 and 1.2 keep their RTL, patches and scripts, and ``make layout-md5`` rebuilds them to their MD5s.
+
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+Each SRAM clock pin has a clock gate of its own in the SRAM wrapper, and the macro's enable pins keep their present
+enables. An assertion in each wrapper holds every macro enable to its gate's enable at every rising edge of ``clk``.
+
+=============== ============================================= =====================================================
+pin             gate                                          enable
+=============== ============================================= =====================================================
+slot ``clk``    ``u_output_NN.u_slot_ram.u_clock_gate``        ``ram_enable``, the register that drives ``ce_in``
+queue ``wclk``  ``u_input_NN.u_voq_ram.u_write_gate``          the write enable, from the ``rx_type``, ``rx_data``
+                                                              and count registers
+queue ``rclk``  ``u_input_NN.u_voq_ram.u_read_gate``           some queue holds a flit and its slot is idle:
+                                                              OR over q of (``count[q]`` not 0 and ``slot_idle[q]``)
+=============== ============================================= =====================================================
+
+The queue SRAM's read enable ``nominate_any`` comes from the nomination search late in the cycle, on release 1.2's
+worst path. A queue is eligible only while its count exceeds its in-flight count and its slot is idle, so the read
+clock's enable is a superset of ``nominate_any`` taken from the count and ``slot_idle`` registers alone. The count is
+read from its register, so the flit written into an empty memory at edge t+1 enables the read clock in cycle t+1, the
+first cycle in which its queue can be eligible, and the read at edge t+2 passes. A flag registered from the counts
+would be one cycle late there. The nomination stays where it is, so the Murphi model of the grant loop is unchanged.
+
+``test_mode`` is the test enable of the new gates, so they pass every edge in shift and capture. The gates of release
+1.0 keep ``scan_en``.
+
+Register gating
+~~~~~~~~~~~~~~~
+
+Release 1.0 already gates the interchange words, queue pointers, slot entry registers and APB registers. The other
+flip-flop groups were ranked from sign-off's ``power/instances.tsv`` of release 1.2 over the window by internal power
+and output switching. At full offered load most of them load a change in most cycles, and the large groups that do not
+(the credit counters, 2.3 mW) take their enable from the grant, on the worst path. Release 2.0 gates the table command
+fields of the wire stage to the ports, which hold still through every schedule, with the table valid a stage ahead. An
+assertion holds the fields stable in the cycle after a command, since the outputs read them once more there.
+
+A gated row register in each input, enabled on a static word, a nomination and the zero after one, was tried and left
+out. The rows carry a word or a flit in over 80% of the window's cycles, and its gates and busy flags cost more than
+it saved.
