@@ -37,6 +37,26 @@ nts_id_register,setup_slack_ns,0.02213
 nts_id_register,synth_cells,84727
 nts_id_register,timed_endpoints,103056
 nts_id_register,wire_length_um,1.10235e+06
+nts_low_power,bench_packet_fill_pct,85.361
+nts_low_power,bench_packet_flow_words_per_cycle,1
+nts_low_power,bench_port_words_per_cycle,1
+nts_low_power,bench_reset_read_offsets,254
+nts_low_power,bench_reset_read_wrong_values,0
+nts_low_power,bench_static_latency_cycles,6
+nts_low_power,bench_static_moved_words,0
+nts_low_power,cell_area_um2,18127.6
+nts_low_power,core_area_um2,56453.8
+nts_low_power,die_area_um2,59038.5
+nts_low_power,excepted_endpoints,800
+nts_low_power,exceptions,14
+nts_low_power,hold_slack_ns,0.006146
+nts_low_power,max_delays_ns,0.714
+nts_low_power,period_ns,0.714
+nts_low_power,power_mw,248.241
+nts_low_power,setup_slack_ns,0.013526
+nts_low_power,synth_cells,85175
+nts_low_power,timed_endpoints,103154
+nts_low_power,wire_length_um,1.12288e+06
 nts_revision_1_2,bench_packet_fill_pct,85.361
 nts_revision_1_2,bench_packet_flow_words_per_cycle,1
 nts_revision_1_2,bench_port_words_per_cycle,1
