@@ -318,3 +318,42 @@ APB outputs         1795.9 / 1777.4        124.3 / 105.8              60.8 / 48.
 Every group is within the 10 ps tolerance. With the top's 5% derate on the delay arcs, the APB outputs' setup at SS
 reads 9.0 ps pessimistic (5,611.4 ps against the flat 5,620.4 ps; release 1.1 read 11.3 ps, release 1.0 8.9 ps),
 since the rerouted wires took 0.40 fF off the output net of ``u_apb.result_data[12]``.
+
+
+Release 2.0
+-----------
+
+Release 2.0 has the same pins, outline and macro places as release 1.2, and reads revision 0x20 from the ID register.
+It is a new layout with a full new mask set, in which every SRAM clock pin has a clock gate of its own. Its views are
+built by ``make low-power-views`` into ``build/low_power/nts/views`` and committed in ``views/low_power/``, and ``make
+compare-abstract`` holds its abstract's outline and every pin to release 1.2's, so the block drops into release 1.2's
+place on the chip. The power over the third schedule's measurement window is 248.24 mW at the typical corner
+(release 1.2: 328.07 mW), and the static IR drop 1.64%.
+
+Its port timing, from release 2.0's sign-off run (run 19) by ``make low-power-timing-checks``, is a new layout's and
+moved by up to 73 ps from release 1.2's, the link outputs' setup most. Every output group meets under the opposite
+reading too, the tightest being link15 setup at SS, 62.8 / 21.7 ps (sign-off / opposite). The narrowest port hold
+margins at FF on sign-off's extraction are 16.1 ps (``clk``, against 7.3 ps asked) and 21.2 ps (``pclk``, against
+3.7 ps).
+
+=================== ====================== ========================== ==========================
+outputs, 2.0        setup at SS (ps)       hold at SS (ps)            hold at FF (ps)
+                    sign-off / opposite    sign-off / opposite        sign-off / opposite
+=================== ====================== ========================== ==========================
+cluster ports       91.7 / 50.7            108.5 / 67.4               52.2 / 28.8
+                    (cluster11)            (cluster01)                (cluster03)
+link ports          62.8 / 21.7            121.2 / 80.1               60.8 / 37.3
+                    (link15)               (link12)                   (link12)
+APB outputs         1759.3 / 1738.4        140.7 / 119.7              69.8 / 58.1
+=================== ====================== ========================== ==========================
+
+``make low-power-read-views`` reads release 2.0's committed abstract and models back against run 19's flat timing.
+Every group is within the 10 ps tolerance but one: with the top's 5% derate on the delay arcs, the link inputs' setup
+at SS reads 11.8 ps optimistic (358.4 ps against the flat 346.6 ps after the reference shift). The worst of them,
+``link13_rx_credit[4]`` into ``u_output_13.credit_valid``, runs through four stages whose wires hold 16 to 19 fF
+each. The flow's extraction, from which the views are written, gives that path 74.7 ps of slack and sign-off's 68.4
+ps, and the model reads another 5.5 ps more. The flat path keeps 68.4 ps of slack, so the chip meets it, but a top
+timed with the model sees up to 11.8 ps more setup on the link inputs than the block has. The APB outputs' setup reads
+7.7 ps pessimistic. Written by the same view scripts from sign-off's SS and FF extraction of run 19 in place of the
+flow's, the views read back within 5.1 ps in every group (link inputs +2.6 ps), so the miss comes from the flow's
+extraction of those wires. The committed views are the flow's, and the miss is listed as open in the README.

@@ -882,15 +882,15 @@ SRAM clock gates
 Each SRAM clock pin has a clock gate of its own in the SRAM wrapper, and the macro's enable pins keep their present
 enables. An assertion in each wrapper holds every macro enable to its gate's enable at every rising edge of ``clk``.
 
-=============== ============================================= =====================================================
+=============== ============================================= =======================================================
 pin             gate                                          enable
-=============== ============================================= =====================================================
-slot ``clk``    ``u_output_NN.u_slot_ram.u_clock_gate``        ``ram_enable``, the register that drives ``ce_in``
-queue ``wclk``  ``u_input_NN.u_voq_ram.u_write_gate``          the write enable, from the ``rx_type``, ``rx_data``
+=============== ============================================= =======================================================
+slot ``clk``    ``u_output_NN.u_slot_ram.u_clock_gate``       ``ram_enable``, the register that drives ``ce_in``
+queue ``wclk``  ``u_input_NN.u_voq_ram.u_write_gate``         the write enable, from the ``rx_type``, ``rx_data``
                                                               and count registers
-queue ``rclk``  ``u_input_NN.u_voq_ram.u_read_gate``           some queue holds a flit and its slot is idle:
+queue ``rclk``  ``u_input_NN.u_voq_ram.u_read_gate``          some queue holds a flit and its slot is idle:
                                                               OR over q of (``count[q]`` not 0 and ``slot_idle[q]``)
-=============== ============================================= =====================================================
+=============== ============================================= =======================================================
 
 The queue SRAM's read enable ``nominate_any`` comes from the nomination search late in the cycle, on release 1.2's
 worst path. A queue is eligible only while its count exceeds its in-flight count and its slot is idle, so the read
@@ -915,3 +915,76 @@ assertion holds the fields stable in the cycle after a command, since the output
 A gated row register in each input, enabled on a static word, a nomination and the zero after one, was tried and left
 out. The rows carry a word or a flit in over 80% of the window's cycles, and its gates and busy flags cost more than
 it saved.
+
+Timing of the gate enables
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off times every gate's enable against the gate's own clock edge, which comes earlier than the macro's by the
+gate's delay. The worst enable checks in release 2.0's first clean sign-off (run 18, ``func``; shift has the same
+hold and over 9 ns of setup):
+
+=============== ====================== ====================== ===============================================
+gate            setup at SS (ps)       hold at FF (ps)        worst start
+=============== ====================== ====================== ===============================================
+slot ``clk``    +282.0                 +77.2                  ``ram_enable``
+queue ``wclk``  +89.1                  +100.0                 ``rx_data[28]`` (setup), ``count_reg[3]`` (hold)
+queue ``rclk``  +179.2                 +47.2                  ``count_reg[1]`` (setup), ``slot_idle[11]`` (hold)
+table fields    +411.9                 +96.4                  ``table_valid``
+=============== ====================== ====================== ===============================================
+
+The write enable decodes the flit's queue from ``rx_data`` and reads that queue's full bit, so it is the slowest of
+the three, with 89 ps in hand. The design's worst setup is +13.5 ps at SS and its worst hold +6.1 ps at FF.
+
+Spares, floorplan and clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow inserts release 1.1's 60 spare groups (a tie and eight gates each, inputs tied low, ``dont_touch``) at release
+1.1's sites after the first global placement, and a tie of the other polarity beside each of the eight revision ties,
+which come from the RTL. The tie repair leaves both alone, and the legalizer places them with the other cells.
+``make check-layout`` counts the groups and measures the Manhattan distance to the nearest group.
+
+=============================== ===================== =====================
+distance to the nearest group   release 1.1           release 2.0
+=============================== ===================== =====================
+1,328 port registers            mean 14.9, max 38.9   mean 15.8, max 45.4
+3,488 SRAM input pins           mean 18.7, max 54.3   mean 18.7, max 54.5
+centre column, every 1 um       mean 15.0, max 29.9   mean 15.3, max 30.0
+=============================== ===================== =====================
+
+The check asks for a mean within the port pitch of 25 um and at most 60 um for port registers and SRAM inputs, and at
+most 50 um in the centre column. The groups stand in the free spans between macros, so the pin half way down a
+macro's edge is the farthest.
+
+The floorplan script is release 1.0's, and it gives release 1.2's core, 475.20 by 118.80 um, and its 32 macro places
+and orientations. ``flow/low_power_floorplan.tcl`` then puts every signal pin on the layer and shape that release
+1.2's committed abstract gives it, and ``make compare-abstract`` holds release 2.0's abstract to release 1.2's. In
+placement every SRAM clock gate is moved onto its macro's clock pin and legalized beside it.
+
+The tree step takes the 48 SRAM clock gates off ``clk``, sizes them to ICGx5 (the 25 fF macro pin left the x2 gate of
+the RTL at about 160 ps of slew at SS), and joins each to the net that feeds its nearest ungated leaf buffer, where
+release 1.0 put each SRAM's clock buffer. The macro is then clocked from the same tree level as the registers around
+it, one gate delay after the leaf buffer's input. The gate is slower than release 1.0's buffer, so each macro's clock
+comes a little later than that of the registers that feed it (flow extraction, SS, no derate):
+
+================= ================================== ==================================
+macro clock pin   release 1.2, macro minus feeders   release 2.0, macro minus feeders
+================= ================================== ==================================
+slot ``clk``      +1.0 ps (-7.1 to +10.4)            +21.9 ps (+7.1 to +36.9)
+queue ``rclk``    +14.4 ps (+9.0 to +25.5)           +27.8 ps (+16.6 to +39.2)
+queue ``wclk``    +13.4 ps (+8.0 to +25.9)           +25.8 ps (+15.9 to +38.3)
+================= ================================== ==================================
+
+The later macro clock gives setup into the SRAMs and takes it from their read paths, whose worst slack is above the
+design's. Hold into the SRAMs is repaired at both corners.
+
+Sign-off
+~~~~~~~~
+
+``signoff/nts_low_power.toml`` includes the locked ``signoff/nts_low_power.limits.toml`` (the limits and goals of
+``nts.limits.toml``, the power workload, the ``func`` mode, the window and ``power_mw`` at most 260 mW), and has no
+frozen table and no ECO goals. Its views are in ``views/low_power/``, compared by its rebuilt check, and a fourth
+fault moves one pin of a copy of the abstract for ``make compare-abstract``. ``make signoff`` runs the sign-off and
+these own checks on the release 2.0 layout: the empty queue bench and its mutants, ``make scan-shift``, ``make
+xcheck``, ``make check-layout`` with the spare groups and port hold on sign-off's extraction, output reading, capture
+timing, the read-back of the views, the abstract comparison, the SRAM clock duty from the netlist simulation and
+``make layout-md5``.

@@ -28,6 +28,10 @@ run   commit    stage      WNS (ps)  TNS (ps)     hold (ps)  ovfl   DRC      cel
 14    2c2dbe6   sign-off   +22.1     0.0          +2.3       0      0        117k  18,000    `Release 1.1`_
 15    71666b9   sign-off   +22.1     0.0          +2.5       0      0        117k  18,000    `Release 1.2`_
 16    ea9a6fd   release    +22.1     0.0          +2.5       0      0        117k  18,000    `Release 1.2`_
+17    845d16b   power      n/a       n/a          n/a        n/a    n/a      117k  18,000    `Release 2.0`_
+18    91f0299   sign-off   +13.5     0.0          +6.1       0      0        118k  18,128    `Release 2.0`_
+19    91f0299   sign-off   +13.5     0.0          +6.1       0      0        118k  18,128    `Release 2.0`_
+20    3f4a5c8   release    +13.5     0.0          +6.1       0      0        118k  18,128    `Release 2.0`_
 ===== ========= ========== ========= ============ ========== ====== ======== ===== ========= ======================================
 
 Cells after placement count taps, tie cells and repair buffers; a dash marks a figure that was not kept.
@@ -38,7 +42,9 @@ edges (against 724 on the larger core) with no overflow. Sign-off rows give the 
 extraction and timing at every corner and mode; their cell count is the layout's. The synthesis
 slack is the synthesis tool's own layout estimate, and its area is the cell area less the macros. The release row
 judges the build of the row above it with the release bars, except run 16, which judges the build that it made itself
-from a clean checkout.
+from a clean checkout. Run 17 is the power check alone over the third schedule's window, on release 1.2's layout
+(328.07 mW). Runs 18 to 20 judge release 2.0's build from one clean checkout; run 18's faults check could not run for
+lack of disk space, and run 19 repeated it on the same build.
 
 .. _First synthesis and TSI_DEPTH: first_synthesis.rst
 .. _First placement: first_placement.rst
@@ -48,3 +54,4 @@ from a clean checkout.
 .. _Release 1.0: release.rst
 .. _Release 1.1: release_1_1.rst
 .. _Release 1.2: release_1_2.rst
+.. _Release 2.0: release_2_0.rst
