@@ -75,12 +75,22 @@ $(PNR_DIR)/6_final.v $(PNR_DIR)/6_final.spef &: flow/finish.tcl $(FLOW_COMMON) $
 
 VIEWS_DIR = $(PNR_DIR)/views
 
+# The views are written from the flow's extraction unless a variant names another one.
+VIEWS_SPEF ?= $(PNR_DIR)/6_final.spef
+
+# OpenROAD's extraction of the routed DEF, for a variant's views
+$(PNR_DIR)/6_final_openrcx.spef: flow/extract.tcl $(PLATFORM_DIR)/platform.tcl $(PNR_DIR)/6_final.def
+	mkdir -p $(PNR_LOGS) && EXTRACT_DEF=$(PNR_DIR)/6_final.def EXTRACT_SPEF=$@.partial $(OPENROAD) -no_splash -exit \
+		flow/extract.tcl > $(PNR_LOGS)/6_extract.log 2>&1 || { tail -n 30 $(PNR_LOGS)/6_extract.log; exit 1; }
+	mv $@.partial $@
+	grep '^extract:' $(PNR_LOGS)/6_extract.log
+
 views: $(VIEWS_DIR)/nts_slow.lib $(VIEWS_DIR)/nts_fast.lib $(VIEWS_DIR)/nts.lef $(VIEWS_DIR)/nts.sdc \
 	$(VIEWS_DIR)/nts.v $(VIEWS_DIR)/nts.spef $(VIEWS_DIR)/nts.gds
 
 $(VIEWS_DIR)/nts_slow.lib $(VIEWS_DIR)/nts_fast.lib: $(VIEWS_DIR)/nts_%.lib: flow/views.tcl $(FLOW_COMMON) \
-	$(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.spef
-	export VIEW_CORNER=$* && $(call run_stage,flow/views.tcl,views_$*)
+	$(PNR_DIR)/6_final.odb $(VIEWS_SPEF)
+	export VIEW_CORNER=$* VIEW_SPEF=$(VIEWS_SPEF) && $(call run_stage,flow/views.tcl,views_$*)
 
 # the slow session writes the abstract and the constraints too
 $(VIEWS_DIR)/nts.lef $(VIEWS_DIR)/nts.sdc: $(VIEWS_DIR)/nts_slow.lib
@@ -89,7 +99,7 @@ $(VIEWS_DIR)/nts.lef $(VIEWS_DIR)/nts.sdc: $(VIEWS_DIR)/nts_slow.lib
 $(VIEWS_DIR)/nts.v: $(PNR_DIR)/6_final.v
 	mkdir -p $(VIEWS_DIR) && cp $< $@
 
-$(VIEWS_DIR)/nts.spef: $(PNR_DIR)/6_final.spef
+$(VIEWS_DIR)/nts.spef: $(VIEWS_SPEF)
 	mkdir -p $(VIEWS_DIR) && cp $< $@
 
 $(VIEWS_DIR)/nts.gds: $(PNR_DIR)/6_final.gds

@@ -4,7 +4,10 @@
 LP_PNR_DIR := $(LP_DIR)/nts
 LP_VIEWS_DIR = $(LP_PNR_DIR)/views
 LP_PATCHES = $(REV_PATCHES) low_power/rtl.patch low_power/tb.patch
-LP_FLOW = $(MAKE) --no-print-directory PNR_DIR=$(LP_PNR_DIR) NETLIST=$(LP_SYNTH_DIR)/nts.v FLOW_VARIANT=low_power
+# Its views are written from OpenROAD's extraction of the routed DEF, which is the one that
+# flat timing at sign-off reads (see flow/extract.tcl).
+LP_FLOW = $(MAKE) --no-print-directory PNR_DIR=$(LP_PNR_DIR) NETLIST=$(LP_SYNTH_DIR)/nts.v FLOW_VARIANT=low_power \
+  VIEWS_SPEF=$(LP_PNR_DIR)/6_final_openrcx.spef
 
 .PHONY: low-power low-power-src low-power-synth low-power-place low-power-route low-power-views low-power-committed-views
 

@@ -30,7 +30,8 @@ read_db $results/6_final.odb
 set ::clock_tree_built 1
 set ::SIGNOFF_ROLE $corner
 read_sdc $views/sdc/[file tail $::env(SDC_FILE)]
-read_spef $results/6_final.spef
+# a variant's views may come from another extraction of the same layout (VIEW_SPEF)
+read_spef [expr {[info exists ::env(VIEW_SPEF)] ? $::env(VIEW_SPEF) : "$results/6_final.spef"}]
 
 # The tool's own first line names its version, which would make every rebuild differ
 # from the committed copy, so it is replaced by a fixed one.
