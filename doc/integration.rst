@@ -235,7 +235,8 @@ LEF abstract ``nts.lef``                            outline and pins, with every
                                                     blocked over the whole outline
 Liberty      ``nts_slow.lib``, ``nts_fast.lib``     timing model at SS and at FF, with the ``func`` constraints
 netlist      ``nts.v``                              Verilog of the routed design, scan included
-SPEF         ``nts.spef``                           parasitics from the flow's own extraction
+SPEF         ``nts.spef``                           parasitics from the flow's own extraction (release 2.0:
+                                                    OpenROAD's extraction of the routed DEF)
 SDC          ``nts.sdc``, ``sdc/*.sdc``             the constraints as the slow model was built with them, and the
                                                     ``func``, ``shift`` and shared files without the driving cell
 ============ ====================================== ==================================================================
@@ -347,13 +348,14 @@ link ports          62.8 / 21.7            121.2 / 80.1               60.8 / 37.
 APB outputs         1759.3 / 1738.4        140.7 / 119.7              69.8 / 58.1
 =================== ====================== ========================== ==========================
 
-``make low-power-read-views`` reads release 2.0's committed abstract and models back against run 19's flat timing.
-Every group is within the 10 ps tolerance but one: with the top's 5% derate on the delay arcs, the link inputs' setup
-at SS reads 11.8 ps optimistic (358.4 ps against the flat 346.6 ps after the reference shift). The worst of them,
-``link13_rx_credit[4]`` into ``u_output_13.credit_valid``, runs through four stages whose wires hold 16 to 19 fF
-each. The flow's extraction, from which the views are written, gives that path 74.7 ps of slack and sign-off's 68.4
-ps, and the model reads another 5.5 ps more. The flat path keeps 68.4 ps of slack, so the chip meets it, but a top
-timed with the model sees up to 11.8 ps more setup on the link inputs than the block has. The APB outputs' setup reads
-7.7 ps pessimistic. Written by the same view scripts from sign-off's SS and FF extraction of run 19 in place of the
-flow's, the views read back within 5.1 ps in every group (link inputs +2.6 ps), so the miss comes from the flow's
-extraction of those wires. The committed views are the flow's, and the miss is listed as open in the README.
+Release 2.0's views are written from OpenROAD's extraction of the routed DEF (``flow/extract.tcl``, with the kit's
+via resistances on the cut layers), which is the extraction that flat timing at sign-off reads; the flow's own
+extraction gave the link inputs' wires less resistance and capacitance, and views written from it read the link
+inputs' setup at SS 11.8 ps optimistic with the top's 5% derate, on ``link13_rx_credit[4]`` into
+``u_output_13.credit_valid`` (74.7 ps of slack in the flow's extraction against 68.4 ps in sign-off's). ``make
+low-power-read-views`` reads the committed abstract and models back against the release run's flat timing, and with
+the derate every group is within 5.1 ps: the link inputs' setup at SS +2.6 ps (349.2 ps against the flat 346.6 ps
+after the reference shift), the APB outputs' setup -0.1 ps, and every hold group at FF within 1.7 ps. The widest
+differences are the combinational APB arcs' bounds (+5.1 ps), where the flat timing has no path of its own. As
+written, without the derate, the outputs read up to 27.7 ps optimistic at SS and 12.7 ps at FF, as release 1.0's
+did (section Hand-off views).
