@@ -33,6 +33,7 @@ run   commit    stage      WNS (ps)  TNS (ps)     hold (ps)  ovfl   DRC      cel
 19    91f0299   sign-off   +13.5     0.0          +6.1       0      0        118k  18,128    `Release 2.0`_
 20    3f4a5c8   release    +13.5     0.0          +6.1       0      0        118k  18,128    `Release 2.0`_
 21    ac0f1cc   sign-off   +13.5     0.0          +6.1       0      0        118k  18,128    `Release 2.0`_
+22    edb43f7   release    +13.5     0.0          +6.1       0      0        118k  18,128    `Release 2.0`_
 ===== ========= ========== ========= ============ ========== ====== ======== ===== ========= ======================================
 
 Cells after placement count taps, tie cells and repair buffers; a dash marks a figure that was not kept.
@@ -45,8 +46,8 @@ slack is the synthesis tool's own layout estimate, and its area is the cell area
 judges the build of the row above it with the release bars, except run 16, which judges the build that it made itself
 from a clean checkout. Run 17 is the power check alone over the third schedule's window, on release 1.2's layout
 (328.07 mW). Runs 18 to 20 judge release 2.0's build from one clean checkout; run 18's faults check could not run for
-lack of disk space, and run 19 repeated it on the same build. Run 21 judges release 2.0's build from a second clean checkout,
-once its views were written from OpenROAD's extraction.
+lack of disk space, and run 19 repeated it on the same build. Runs 21 and 22 judge release 2.0's build from a second clean
+checkout, once its views were written from OpenROAD's extraction.
 
 .. _First synthesis and TSI_DEPTH: first_synthesis.rst
 .. _First placement: first_placement.rst
