@@ -17,7 +17,7 @@ VARIANT_CTS = $(if $(FLOW_VARIANT),flow/$(FLOW_VARIANT)_cts.tcl)
 run_stage = mkdir -p $(PNR_LOGS) && SIGNOFF_MODE=func SIGNOFF_ROLE=slow FLOW_VARIANT=$(FLOW_VARIANT) $(PNR) $(1) > $(PNR_LOGS)/$(2).log 2>&1 \
 	|| { tail -n 30 $(PNR_LOGS)/$(2).log; exit 1; }
 
-.PHONY: check-floorplan picture gds committed-views read-views pins
+.PHONY: check-floorplan picture gds committed-views read-views pins views-together
 
 floorplan: $(PNR_DIR)/1_3_pdn.odb
 
@@ -91,6 +91,16 @@ views: $(VIEWS_DIR)/nts_slow.lib $(VIEWS_DIR)/nts_fast.lib $(VIEWS_DIR)/nts.lef 
 $(VIEWS_DIR)/nts_slow.lib $(VIEWS_DIR)/nts_fast.lib: $(VIEWS_DIR)/nts_%.lib: flow/views.tcl $(FLOW_COMMON) \
 	$(PNR_DIR)/6_final.odb $(VIEWS_SPEF)
 	export VIEW_CORNER=$* VIEW_SPEF=$(VIEWS_SPEF) && $(call run_stage,flow/views.tcl,views_$*)
+
+# The fast view written the other way, with both corners loaded in one session, and
+# compared value by value with the view of its own session (a report for reading: it fails
+# only when a file can't be read or the two differ in structure).
+$(PNR_DIR)/views_together/nts_fast.lib: flow/views_together.tcl $(FLOW_COMMON) $(PNR_DIR)/6_final.odb $(VIEWS_SPEF) \
+	$(VIEWS_DIR)/nts_fast.lib
+	export VIEW_SPEF=$(VIEWS_SPEF) && $(call run_stage,flow/views_together.tcl,views_together)
+
+views-together: scripts/lib_compare.py $(VIEWS_DIR)/nts_fast.lib $(PNR_DIR)/views_together/nts_fast.lib
+	python3 scripts/lib_compare.py $(VIEWS_DIR)/nts_fast.lib $(PNR_DIR)/views_together/nts_fast.lib
 
 # the slow session writes the abstract and the constraints too
 $(VIEWS_DIR)/nts.lef $(VIEWS_DIR)/nts.sdc: $(VIEWS_DIR)/nts_slow.lib

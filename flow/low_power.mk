@@ -9,7 +9,8 @@ LP_PATCHES = $(REV_PATCHES) low_power/rtl.patch low_power/tb.patch
 LP_FLOW = $(MAKE) --no-print-directory PNR_DIR=$(LP_PNR_DIR) NETLIST=$(LP_SYNTH_DIR)/nts.v FLOW_VARIANT=low_power \
   VIEWS_SPEF=$(LP_PNR_DIR)/6_final_openrcx.spef
 
-.PHONY: low-power low-power-src low-power-synth low-power-place low-power-route low-power-views low-power-committed-views
+.PHONY: low-power low-power-src low-power-synth low-power-place low-power-route low-power-views low-power-committed-views \
+	low-power-views-together
 
 low-power-src: $(LP_SRC)/patched
 
@@ -32,6 +33,10 @@ low-power: $(LP_SYNTH_DIR)/nts.v
 
 low-power-views: low-power
 	$(LP_FLOW) views
+
+# release 2.0's fast view written with both corners in one session, against its own
+low-power-views-together: low-power-views
+	$(LP_FLOW) views-together
 
 # committed copies of release 2.0's abstract and timing views
 LP_COMMITTED_VIEWS = views/low_power/nts.lef views/low_power/nts_slow.lib views/low_power/nts_fast.lib
