@@ -193,3 +193,41 @@ Not checked
 - The reference arrivals come from an own flat session with the flow's Liberty, not from sign-off's reports, which
   hold no port path of ``clk``. On the release layout they equalled, to 0.1 ps, those of the session with sign-off's
   Liberty files, whose slacks equalled sign-off's on the paths named above.
+
+One corner a session (release 2.0)
+----------------------------------
+
+The sign-off command's notes on closing (section asap7, at 20,000 cells and more) ask for each corner's Liberty view
+to be written in a session of its own, since with several corners loaded a fast view has been seen to carry the slow
+corner's clock-to-output and so hide hold misses at the top. ``flow/views.tcl`` already writes one corner a session (``VIEW_CORNER``), and the committed
+release 2.0 views show the corners apart: the first clock-to-output arc, ``apb_pready`` rising, reads 164.65 to
+298.45 ps in ``views/low_power/nts_fast.lib`` against 290.35 to 574.23 ps in ``views/low_power/nts_slow.lib``.
+
+To see what the other way changes on this layout, ``make low-power-views-together`` writes release 2.0's fast view
+once more in one session with both corners loaded (``flow/views_together.tcl``: both corners' Liberty, the fast
+corner's constraints as ``flow/views.tcl`` reads them, the same SPEF, the view written for the fast corner) and
+compares it value by value with the view of its own session (``scripts/lib_compare.py``). It was run on the build of
+runs 21 and 22 (the clean checkout of commit edb43f7, with this target's three files added), in 12 s at eight
+threads, without rebuilding any stage:
+
+================================ ==================== ==================== =====================
+value                            own session (ps)     both corners (ps)    slow view (ps)
+================================ ==================== ==================== =====================
+``clk`` minimum period           499.48               700.68               701.08
+``pclk`` minimum period          231.98               415.08               415.08
+every other value (36,544)       equal                equal                --
+================================ ==================== ==================== =====================
+
+With this place-and-route build and the view named for the fast corner, the delay and check arcs stay the fast
+corner's, and only the minimum period arcs (rise and fall of each clock, 4 values of 36,548) take the slow corner's
+figures, which is pessimistic and below the 714.3 ps period. The committed views keep one corner a session. Sign-off's
+rebuilt check compares the committed views with those that ``make low-power-views`` writes, and ``make
+low-power-read-views`` reads the fast view's hold at FF back within 10 ps of the flat timing, which a view with the
+slow corner's clock-to-output (about 126 ps longer on the first arc) would miss.
+
+``scripts/lib_compare.py`` fails (exit 1) when a file can't be read or parsed or when the two differ in structure,
+since values are then not all compared; differing values alone are printed for reading. It was seen to fail on a
+missing file, on a copy of the fast view cut after its first 200,000 bytes (text after the last statement), on a copy
+cut at ``pin("clk")`` and closed once (``cell ("nts")`` not closed), on a copy with one line replaced by text that is
+no attribute, and on the fast view against the slow one (11,607 paths only in the first, 9,411 only in the second;
+their templates differ). None of these inputs is committed.
