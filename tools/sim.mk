@@ -151,9 +151,10 @@ revision-mutants: $(REV_SRC)/patched
 	$(MAKE) --no-print-directory eco-mutants MUTANT_SRC=$(REV_SRC) MUTANT_WORK=$(REV_DIR)/mutants \
 	  ECO_MUTANTS=tests/cases/revision_mutants
 
-# Release 2.0's empty queue bench on release 2.0's copy, at each depth. Besides the flit checks
-# it counts the edges of the 48 gated SRAM clocks, which must stay still in every idle window.
-EMPTY_QUEUE_WORK = $(LP_DIR)/empty_queue
+# The empty queue bench on a release's copy, release 2.0's unless EMPTY_QUEUE_SRC names another, at
+# each depth. Besides the flit checks it counts the edges of the 48 gated SRAM clocks, which must stay still in every idle window.
+EMPTY_QUEUE_SRC ?= $(LP_SRC)
+EMPTY_QUEUE_WORK ?= $(LP_DIR)/empty_queue
 EMPTY_QUEUE_DEPTHS ?= 18 4 20
 EMPTY_QUEUE_MUTANTS ?= tests/cases/empty_queue
 EMPTY_QUEUE_RUN = poppy sim rtl/*.sv $(abspath $(wildcard sim/models/*.sv) sim/cells/icg_model.sv sim/cells/tie_models.sv \
@@ -161,10 +162,10 @@ EMPTY_QUEUE_RUN = poppy sim rtl/*.sv $(abspath $(wildcard sim/models/*.sv) sim/c
 
 .PHONY: empty-queue empty-queue-mutant
 
-empty-queue: $(LP_SRC)/patched
+empty-queue: $(EMPTY_QUEUE_SRC)/patched
 	@failed=0; \
 	for depth in $(EMPTY_QUEUE_DEPTHS); do \
-	  dir=$(EMPTY_QUEUE_WORK)/design_$$depth; rm -rf $$dir; mkdir -p $$dir; cp -r $(LP_SRC)/rtl $$dir/; \
+	  dir=$(EMPTY_QUEUE_WORK)/design_$$depth; rm -rf $$dir; mkdir -p $$dir; cp -r $(EMPTY_QUEUE_SRC)/rtl $$dir/; \
 	  (cd $$dir && $(EMPTY_QUEUE_RUN) -D NTS_TSI_DEPTH=$$depth < /dev/null > sim.log 2>&1); status=$$?; \
 	  echo "TSI_DEPTH $$depth"; \
 	  grep '^EMPTY-QUEUE latency' $$dir/sim.log | awk '{print $$5}' | sort | uniq -c | sed 's/^/latency cycles: /'; \
@@ -177,11 +178,11 @@ empty-queue: $(LP_SRC)/patched
 # Every patch in EMPTY_QUEUE_MUTANTS on its own copy, with assertions off. A mutant is caught when
 # the bench exits non-zero with a FAIL verdict, and a surviving mutant, a patch that does not
 # apply or an empty list fails the target.
-empty-queue-mutant: $(LP_SRC)/patched
+empty-queue-mutant: $(EMPTY_QUEUE_SRC)/patched
 	@caught=0; survived=0; broken=0; \
 	for patch in $(wildcard $(EMPTY_QUEUE_MUTANTS)/*.patch); do \
 	  name=$$(basename $$patch .patch); dir=$(EMPTY_QUEUE_WORK)/$$name; rm -rf $$dir; mkdir -p $$dir; \
-	  cp -r $(LP_SRC)/rtl $$dir/; \
+	  cp -r $(EMPTY_QUEUE_SRC)/rtl $$dir/; \
 	  if ! patch -s -d $$dir -p1 --no-backup-if-mismatch < $$patch > $$dir/patch.log 2>&1; then \
 	    echo "broken    $$name: the patch does not apply (see $$dir/patch.log)"; broken=$$((broken + 1)); continue; \
 	  fi; \

@@ -33,3 +33,14 @@ $(LP_SYNTH_DIR)/nts.v: tools/synth.tcl $(LP_SRC)/patched $(SYNTH_SDC) $(PLATFORM
 	  gatesyn --run-record $(abspath $(LP_SYNTH_DIR))/run.json $(abspath tools/synth.tcl) > $(abspath $(LP_SYNTH_DIR))/synth.log 2>&1 \
 	  || { tail -40 $(abspath $(LP_SYNTH_DIR))/synth.log; exit 1; }
 	cat $(LP_SYNTH_DIR)/summary.txt
+
+# release 3.0's patched copy, synthesized at its own period
+SG_SYNTH_SDC = constraints/nts_speed_grade_func.sdc
+
+$(SG_SYNTH_DIR)/nts.v: tools/synth.tcl $(SG_SRC)/patched $(SG_SYNTH_SDC) $(wildcard constraints/*.sdc) $(PLATFORM_DIR)/platform.mk
+	mkdir -p $(SG_SYNTH_DIR)
+	cd $(SG_SRC) && PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) SYNTH_DIR=$(abspath $(SG_SYNTH_DIR)) SYNTH_SDC=$(abspath $(SG_SYNTH_SDC)) \
+	  gatesyn --run-record $(abspath $(SG_SYNTH_DIR))/run.json $(abspath tools/synth.tcl) > $(abspath $(SG_SYNTH_DIR))/synth.log 2>&1 \
+	  || { tail -40 $(abspath $(SG_SYNTH_DIR))/synth.log; exit 1; }
+	grep -E 'FLOW-04[0-2]|PROOF-001' $(SG_SYNTH_DIR)/synth.log || true
+	cat $(SG_SYNTH_DIR)/summary.txt
