@@ -76,7 +76,10 @@ set_output_delay {*}$pclk_arrival -min 0 [get_ports {scan_out[15]}]
 # clk and pclk are asynchronous. Every path between them is bounded by one functional clk period without clock
 # latency, and its hold check is false, so the wire between the domains stays short and no hold buffers are added on
 # the way into a synchronizer. The bound is the same in shift mode because the same wires carry the crossings.
-set crossing_bound 714
+if {![info exists functional_period]} {
+    set functional_period 714
+}
+set crossing_bound $functional_period
 set first_stages [get_pins {*_sync.meta*/D}]
 set clk_data_pins [lmap pin [all_registers -clock clk -data_pins] {get_full_name $pin}]
 set pclk_data_pins [lmap pin [all_registers -clock pclk -data_pins] {get_full_name $pin}]

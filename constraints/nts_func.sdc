@@ -1,4 +1,8 @@
-set clk_period 714
+# the functional period: 714 ps unless a speed grade's constraints set it first
+if {![info exists functional_period]} {
+    set functional_period 714
+}
+set clk_period $functional_period
 create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 25 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
