@@ -39,12 +39,13 @@ xcheck: $(CHECKS_INPUT)/6_final.v
 	  --rtl-simulator "$(SIM_RTL)" --gate-simulator "$(SIM_GATES)"
 
 LAYOUT_LOG = $(CHECKS_DIR)/layout/check_layout.log
+CHECK_LAYOUT_SDC ?= constraints/nts_func.sdc
 PORT_HOLD_LOG = $(CHECKS_DIR)/layout/check_port_hold.log
 
 check-layout: $(CHECKS_INPUT)/6_final.odb $(CHECKS_INPUT)/6_final.spef $(CHECKS_INPUT)/6_final.gds
 	@mkdir -p $(CHECKS_DIR)/layout; status=0; \
 	PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DB=$(CHECKS_INPUT)/6_final.odb CHECK_SPEF=$(CHECKS_INPUT)/6_final.spef \
-	  SDC_FILE=constraints/nts_func.sdc SIGNOFF_MODE=func SIGNOFF_ROLE=slow $(if $(CHECK_SPARE_GROUPS),CHECK_SPARE_GROUPS=$(CHECK_SPARE_GROUPS)) \
+	  SDC_FILE=$(CHECK_LAYOUT_SDC) SIGNOFF_MODE=func SIGNOFF_ROLE=slow $(if $(CHECK_SPARE_GROUPS),CHECK_SPARE_GROUPS=$(CHECK_SPARE_GROUPS)) \
 	  $(PNR) scripts/check_layout.tcl > $(LAYOUT_LOG) 2>&1 || status=1; \
 	grep -E '^(slvt|utilization|clk|pclk|stripes|spare|FAIL)' $(LAYOUT_LOG); \
 	if ! grep '^CHECK-LAYOUT' $(LAYOUT_LOG); then \

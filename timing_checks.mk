@@ -1,4 +1,6 @@
 TIMING_CHECKS_DIR = $(BUILD)/timing_checks
+READING_SDC ?= constraints/nts_func.sdc
+CAPTURE_SDC ?= constraints/nts_capture.sdc
 TIMING_TOOL = $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
 CORNER_slow = SS
 CORNER_fast = FF
@@ -16,10 +18,10 @@ output-reading: scripts/output_table.py $(TIMING_CHECKS_DIR)/reading_slow.txt $(
 
 $(TIMING_CHECKS_DIR)/reading_slow.txt: $(FLAT_RUN)/parasitics/SS.spef
 $(TIMING_CHECKS_DIR)/reading_fast.txt: $(FLAT_RUN)/parasitics/FF.spef
-$(TIMING_CHECKS_DIR)/reading_%.txt: scripts/output_reading.tcl constraints/nts_func.sdc constraints/nts_common.sdc \
+$(TIMING_CHECKS_DIR)/reading_%.txt: scripts/output_reading.tcl $(READING_SDC) constraints/nts_func.sdc constraints/nts_common.sdc \
 	$(FLAT_RUN)/layout/final.odb $(FLAT_RUN)/report.json
 	mkdir -p $(TIMING_CHECKS_DIR) && PLATFORM_DIR=$(PLATFORM_DIR) READING_CORNER=$* READING_ODB=$(FLAT_RUN)/layout/final.odb \
-		READING_SPEF=$(FLAT_RUN)/parasitics/$(CORNER_$*).spef READING_OUT=$@ SDC_FILE=constraints/nts_func.sdc \
+		READING_SPEF=$(FLAT_RUN)/parasitics/$(CORNER_$*).spef READING_OUT=$@ SDC_FILE=$(READING_SDC) \
 		$(TIMING_TOOL) scripts/output_reading.tcl > $(TIMING_CHECKS_DIR)/reading_$*.log 2>&1 \
 		|| { tail -n 20 $(TIMING_CHECKS_DIR)/reading_$*.log; exit 1; }
 
@@ -35,10 +37,10 @@ capture-timing: $(TIMING_CHECKS_DIR)/capture_slow.txt $(TIMING_CHECKS_DIR)/captu
 
 $(TIMING_CHECKS_DIR)/capture_slow.txt: $(FLAT_RUN)/parasitics/SS.spef
 $(TIMING_CHECKS_DIR)/capture_fast.txt: $(FLAT_RUN)/parasitics/FF.spef
-$(TIMING_CHECKS_DIR)/capture_%.txt: scripts/check_capture.tcl constraints/nts_capture.sdc constraints/nts_common.sdc \
+$(TIMING_CHECKS_DIR)/capture_%.txt: scripts/check_capture.tcl $(CAPTURE_SDC) constraints/nts_capture.sdc constraints/nts_common.sdc \
 	$(FLAT_RUN)/layout/final.odb $(FLAT_RUN)/report.json
 	mkdir -p $(TIMING_CHECKS_DIR) && PLATFORM_DIR=$(PLATFORM_DIR) CAPTURE_CORNER=$* CAPTURE_ODB=$(FLAT_RUN)/layout/final.odb \
-		CAPTURE_SPEF=$(FLAT_RUN)/parasitics/$(CORNER_$*).spef CAPTURE_SDC=constraints/nts_capture.sdc CAPTURE_OUT=$@ \
+		CAPTURE_SPEF=$(FLAT_RUN)/parasitics/$(CORNER_$*).spef CAPTURE_SDC=$(CAPTURE_SDC) CAPTURE_OUT=$@ \
 		$(TIMING_TOOL) scripts/check_capture.tcl > $(TIMING_CHECKS_DIR)/capture_$*.log 2>&1 \
 		|| { tail -n 20 $(TIMING_CHECKS_DIR)/capture_$*.log; exit 1; }
 

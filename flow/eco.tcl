@@ -11,9 +11,16 @@ set block [ord::get_db_block]
 save_stage 6_final
 
 # extracted timing
-set rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-extract_parasitics -ext_model_file $rules
-write_spef $results/5_route.spef
+# A variant can name OpenROAD's extraction of the routed DEF, the one that sign-off times
+# with, so that the repair stops at the margin that sign-off sees.
+set route_spef $results/5_route.spef
+if {[info exists ::env(ROUTE_SPEF)] && $::env(ROUTE_SPEF) ne ""} {
+  set route_spef $::env(ROUTE_SPEF)
+} else {
+  set rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  extract_parasitics -ext_model_file $rules
+  write_spef $route_spef
+}
 
 # shift mode
 # The shift mode is repaired here too, for its hold at rst_n and presetn. Its scenes
@@ -26,7 +33,7 @@ set_mode shift
 set_propagated_clock [all_clocks]
 set_mode func
 foreach scene {slow fast shift_slow shift_fast} {
-  read_spef -corner $scene $results/5_route.spef
+  read_spef -corner $scene $route_spef
 }
 
 # Hold is patched below 3 ps as well. Over the 20 worst hold endpoints of the

@@ -14,10 +14,15 @@ drt::check_drc -output_file $results/reports/6_final_drc.rpt
 check_antennas -report_file $results/reports/6_final_antenna.rpt
 
 # extracted parasitics, one set for both corners
+# The timing below reads a variant's own extraction where it names one (FINAL_SPEF).
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 write_spef $results/6_final.spef
+set final_spef $results/6_final.spef
+if {[info exists ::env(FINAL_SPEF)] && $::env(FINAL_SPEF) ne ""} {
+  set final_spef $::env(FINAL_SPEF)
+}
 foreach corner {slow fast} {
-  read_spef -corner $corner $results/6_final.spef
+  read_spef -corner $corner $final_spef
 }
 
 # timing

@@ -67,10 +67,16 @@ $(PNR_DIR)/4_groute.odb $(PNR_DIR)/4_groute.def &: flow/global_route.tcl $(FLOW_
 $(PNR_DIR)/5_route.odb $(PNR_DIR)/5_route.def &: flow/detail_route.tcl $(FLOW_COMMON) $(PNR_DIR)/4_groute.odb
 	$(call run_stage,flow/detail_route.tcl,5_route)
 
-$(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.def &: flow/eco.tcl $(FLOW_COMMON) $(PNR_DIR)/5_route.odb
+# A variant may give the repair after routing and the final timing OpenROAD's extraction
+# (ROUTE_SPEF and FINAL_SPEF, made by the rule below) in place of the flow's own.
+ROUTE_SPEF ?=
+FINAL_SPEF ?=
+export ROUTE_SPEF FINAL_SPEF
+
+$(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.def &: flow/eco.tcl $(FLOW_COMMON) $(PNR_DIR)/5_route.odb $(ROUTE_SPEF)
 	$(call run_stage,flow/eco.tcl,6_eco)
 
-$(PNR_DIR)/6_final.v $(PNR_DIR)/6_final.spef &: flow/finish.tcl $(FLOW_COMMON) $(PNR_DIR)/6_final.odb
+$(PNR_DIR)/6_final.v $(PNR_DIR)/6_final.spef &: flow/finish.tcl $(FLOW_COMMON) $(PNR_DIR)/6_final.odb $(FINAL_SPEF)
 	$(call run_stage,flow/finish.tcl,6_final)
 
 VIEWS_DIR = $(PNR_DIR)/views
@@ -79,11 +85,11 @@ VIEWS_DIR = $(PNR_DIR)/views
 VIEWS_SPEF ?= $(PNR_DIR)/6_final.spef
 
 # OpenROAD's extraction of the routed DEF, for a variant's views
-$(PNR_DIR)/6_final_openrcx.spef: flow/extract.tcl $(PLATFORM_DIR)/platform.tcl $(PNR_DIR)/6_final.def
-	mkdir -p $(PNR_LOGS) && EXTRACT_DEF=$(PNR_DIR)/6_final.def EXTRACT_SPEF=$@.partial $(OPENROAD) -no_splash -exit \
-		flow/extract.tcl > $(PNR_LOGS)/6_extract.log 2>&1 || { tail -n 30 $(PNR_LOGS)/6_extract.log; exit 1; }
+$(PNR_DIR)/%_openrcx.spef: flow/extract.tcl $(PLATFORM_DIR)/platform.tcl $(PNR_DIR)/%.def
+	mkdir -p $(PNR_LOGS) && EXTRACT_DEF=$(PNR_DIR)/$*.def EXTRACT_SPEF=$@.partial $(OPENROAD) -no_splash -exit \
+		flow/extract.tcl > $(PNR_LOGS)/$*_extract.log 2>&1 || { tail -n 30 $(PNR_LOGS)/$*_extract.log; exit 1; }
 	mv $@.partial $@
-	grep '^extract:' $(PNR_LOGS)/6_extract.log
+	grep '^extract:' $(PNR_LOGS)/$*_extract.log
 
 views: $(VIEWS_DIR)/nts_slow.lib $(VIEWS_DIR)/nts_fast.lib $(VIEWS_DIR)/nts.lef $(VIEWS_DIR)/nts.sdc \
 	$(VIEWS_DIR)/nts.v $(VIEWS_DIR)/nts.spef $(VIEWS_DIR)/nts.gds
@@ -137,6 +143,7 @@ CORE_SIZE = 475.20x118.80
 KIT_BUFFERS = $(PLATFORM_DIR)/lib/asap7sc7p5t_INVBUF_LVT
 
 READ_VIEWS_FROM ?= views
+READ_VIEWS_PERIOD ?= 714
 
 read-views: scripts/read_views.py scripts/lef_abstract.py $(READ_VIEWS_DIR)/reference_slow.txt \
 	$(READ_VIEWS_DIR)/reference_fast.txt
@@ -144,13 +151,14 @@ read-views: scripts/read_views.py scripts/lef_abstract.py $(READ_VIEWS_DIR)/refe
 		--lib fast=$(READ_VIEWS_FROM)/nts_fast.lib \
 		--kit-lib slow=$(KIT_BUFFERS)_SS_nldm_220122.lib --kit-lib fast=$(KIT_BUFFERS)_FF_nldm_220122.lib \
 		--reference slow=$(READ_VIEWS_DIR)/reference_slow.txt --reference fast=$(READ_VIEWS_DIR)/reference_fast.txt \
-		--flat $(FLAT_RUN)/timing/func --core $(CORE_SIZE) --work $(READ_VIEWS_DIR)
+		--flat $(FLAT_RUN)/timing/func --core $(CORE_SIZE) --work $(READ_VIEWS_DIR) --clk-period $(READ_VIEWS_PERIOD)
 
 # the reference arrivals of the flat timing, on sign-off's layout and extraction
 $(READ_VIEWS_DIR)/reference_slow.txt: REFERENCE_SPEF = $(FLAT_RUN)/parasitics/SS.spef
 $(READ_VIEWS_DIR)/reference_fast.txt: REFERENCE_SPEF = $(FLAT_RUN)/parasitics/FF.spef
+REFERENCE_SDC ?=
 $(READ_VIEWS_DIR)/reference_%.txt: scripts/flat_reference.tcl $(FLAT_RUN)/layout/final.odb $(FLAT_RUN)/report.json
-	mkdir -p $(READ_VIEWS_DIR) && REFERENCE_CORNER=$* REFERENCE_ODB=$(FLAT_RUN)/layout/final.odb \
+	mkdir -p $(READ_VIEWS_DIR) && REFERENCE_CORNER=$* REFERENCE_ODB=$(FLAT_RUN)/layout/final.odb REFERENCE_SDC=$(REFERENCE_SDC) \
 		REFERENCE_SPEF=$(REFERENCE_SPEF) REFERENCE_OUT=$@ $(OPENROAD) -no_init -no_splash -exit \
 		scripts/flat_reference.tcl > $(READ_VIEWS_DIR)/reference_$*.log 2>&1 || { tail -n 20 $(READ_VIEWS_DIR)/reference_$*.log; exit 1; }
 

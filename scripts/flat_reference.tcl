@@ -33,7 +33,11 @@ foreach lib $libraries {
 read_db $::env(REFERENCE_ODB)
 read_spef $::env(REFERENCE_SPEF)
 set ::clock_tree_built 1
-read_sdc [file join [file dirname [info script]] .. constraints nts_func.sdc]
+set sdc [file join [file dirname [info script]] .. constraints nts_func.sdc]
+if {[info exists ::env(REFERENCE_SDC)] && $::env(REFERENCE_SDC) ne ""} {
+  set sdc $::env(REFERENCE_SDC)
+}
+read_sdc $sdc
 
 # one input port with a budget for each clock
 set probes {clk cluster00_rx_word[0] pclk apb_pwdata[0]}

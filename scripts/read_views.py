@@ -288,7 +288,7 @@ def read_references(path):
     return references
 
 
-def write_session(corner, model, kit, wrapper, path, derated):
+def write_session(corner, model, kit, wrapper, path, derated, period):
     budget = BUDGET
     lines = [
         f'read_liberty {model}',
@@ -298,7 +298,7 @@ def write_session(corner, model, kit, wrapper, path, derated):
         'set_cmd_units -time ps -capacitance fF',
         '',
         '# clocks at the block pins',
-        'create_clock -name clk -period 714 [get_ports clk]',
+        f'create_clock -name clk -period {period:g} [get_ports clk]',
         'create_clock -name pclk -period 10000 [get_ports pclk]',
         'set_propagated_clock [all_clocks]',
         'set_clock_uncertainty -setup 25 [all_clocks]',
@@ -458,6 +458,7 @@ def main():
                         help='reference arrivals of the flat timing at that corner (scripts/flat_reference.tcl)')
     parser.add_argument('--core', required=True, help='core size, WIDTHxHEIGHT in um')
     parser.add_argument('--work', required=True)
+    parser.add_argument('--clk-period', type=float, default=714, help='functional clk period in ps')
     parser.add_argument('--timeout', type=int, default=600)
     args = parser.parse_args()
 
@@ -488,7 +489,7 @@ def main():
         for judged in (False, True):
             name = corner if judged else f'{corner}_as_written'
             write_session(corner, Path(libs[corner]).resolve(), Path(kits[corner]).resolve(), work / 'nts_top.v',
-                          work / f'{name}.tcl', derated=judged)
+                          work / f'{name}.tcl', derated=judged, period=args.clk_period)
             model = run_model(name, work, args.timeout)
             compare(corner, model, args.flat, references, tables[judged], judged)
 
