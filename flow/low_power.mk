@@ -120,3 +120,6 @@ duty-netlist: $(LP_SRC)/patched
 duty-rtl: $(LP_SRC)/patched
 	python3 scripts/sram_duty.py --rtl $(LP_SRC)/rtl/*.sv --cells sim/cells/icg_model.sv sim/cells/tie_models.sv \
 	  $(DUTY_ARGS) --simulator "$(SIM_RTL)" --work $(DUTY_DIR)/rtl
+
+# release 2.0's routed DEF is among the layouts held to their MD5s
+layout-md5: low-power
