@@ -61,3 +61,12 @@ $(REVISION_TIMING_DIR)/%.txt: scripts/revision_timing.tcl $(wildcard constraints
 	  REVISION_SDC=constraints/nts_$$mode.sdc REVISION_OUT=$@ \
 	  $(TIMING_TOOL) scripts/revision_timing.tcl > $(REVISION_TIMING_DIR)/$*.log 2>&1 \
 	  || { tail -n 20 $(REVISION_TIMING_DIR)/$*.log; exit 1; }
+
+# the timer's clock gate arcs with the test enable held at 1, on a small case: the gated flop and
+# the SRAM are untimed in capture as written, and timed once test_mode is held at its loads
+.PHONY: capture-icg-case
+capture-icg-case:
+	@sh tests/cases/capture_icg/run_case.sh $(abspath $(BUILD))/capture_icg; \
+	for run in capture capture_fixed; do \
+	  printf '%-14s ' $$run; grep '^endpoint u_capture/D max' $(BUILD)/capture_icg/openroad_$$run.log || echo "no result"; \
+	done

@@ -27,6 +27,9 @@ read_db $::env(CAPTURE_ODB)
 read_spef $::env(CAPTURE_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(CAPTURE_SDC)
+if {[catch {source [file join [file dirname [info script]] capture_test_mode.tcl]} message]} {
+  stop $message
+}
 read_spef $::env(CAPTURE_SPEF)
 
 foreach clock {clk pclk} {
