@@ -25,6 +25,11 @@ LP_DIR := $(BUILD)/low_power
 LP_SRC := $(LP_DIR)/src
 LP_SYNTH_DIR := $(LP_DIR)/synth
 
+# release 3.0, the 1.5625 GHz speed grade, a new layout from release 2.0's RTL with its own changes
+SG_DIR := $(BUILD)/speed_grade
+SG_SRC := $(SG_DIR)/src
+SG_SYNTH_DIR := $(SG_DIR)/synth
+
 .PHONY: all platform synth floorplan place cts route finish views bench signoff early model ci clean
 
 all: finish
@@ -35,9 +40,11 @@ include flow/eco_id_register.mk
 include flow/eco_sample_fix.mk
 include flow/eco_revision.mk
 include flow/low_power.mk
+include flow/speed_grade.mk
 include model/model.mk
 include checks.mk
 include timing_checks.mk
+include benches.mk
 
 platform: $(PLATFORM_DIR)/platform.mk
 
@@ -63,7 +70,7 @@ SIGNOFF_FLAGS ?=
 
 .PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-2.0
 
-signoff: signoff-2.0
+signoff: signoff-3.0
 
 signoff-1.0: finish views
 	@status=0; \

@@ -46,6 +46,7 @@ check-layout: $(CHECKS_INPUT)/6_final.odb $(CHECKS_INPUT)/6_final.spef $(CHECKS_
 	@mkdir -p $(CHECKS_DIR)/layout; status=0; \
 	PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DB=$(CHECKS_INPUT)/6_final.odb CHECK_SPEF=$(CHECKS_INPUT)/6_final.spef \
 	  SDC_FILE=$(CHECK_LAYOUT_SDC) SIGNOFF_MODE=func SIGNOFF_ROLE=slow $(if $(CHECK_SPARE_GROUPS),CHECK_SPARE_GROUPS=$(CHECK_SPARE_GROUPS)) \
+	  $(if $(CHECK_SPARE_LIMITS),CHECK_SPARE_LIMITS="$(CHECK_SPARE_LIMITS)") \
 	  $(PNR) scripts/check_layout.tcl > $(LAYOUT_LOG) 2>&1 || status=1; \
 	grep -E '^(slvt|utilization|clk|pclk|stripes|spare|FAIL)' $(LAYOUT_LOG); \
 	if ! grep '^CHECK-LAYOUT' $(LAYOUT_LOG); then \

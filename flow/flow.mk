@@ -10,7 +10,7 @@ FLOW_COMMON = flow/settings.tcl $(PLATFORM_DIR)/platform.tcl $(SDC_FILE)
 # a variant's own steps in placement and the clock tree
 FLOW_VARIANT ?=
 VARIANT_FLOORPLAN = $(if $(FLOW_VARIANT),flow/$(FLOW_VARIANT)_floorplan.tcl)
-VARIANT_PLACE = $(if $(FLOW_VARIANT),flow/$(FLOW_VARIANT)_place.tcl)
+VARIANT_PLACE = $(if $(FLOW_VARIANT),flow/$(FLOW_VARIANT)_place.tcl $(wildcard flow/$(FLOW_VARIANT)_guides.tcl))
 VARIANT_CTS = $(if $(FLOW_VARIANT),flow/$(FLOW_VARIANT)_cts.tcl)
 
 # stages time the functional mode at the slow corner, named as sign-off names them

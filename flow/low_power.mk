@@ -100,25 +100,27 @@ doc/images/layout_release_2.0.png: $(LP_PNR_DIR)/route_marked.png
 
 picture: doc/images/layout_release_2.0.png
 
-# SRAM clock duty of release 2.0 on the power workload, per phase of the bench and over the
-# third schedule's measurement window
-DUTY_DIR = $(LP_DIR)/duty
-DUTY_RUN = +test=workload +seed=1 +pclk_period_ns=10 +period_ns=0.714
-DUTY_WINDOW_NS = 28416.308 29558.708
-DUTY_ARGS = --memories $(MEMORY_MODELS) --testbench $(LP_SRC)/tb/nts_model.sv $(LP_SRC)/tb/nts_tb.sv \
+# SRAM clock duty of release 2.0, or of the copy and netlist that DUTY_SRC and DUTY_NETLIST name, on
+# the power workload, per phase of the bench and over the third schedule's measurement window
+DUTY_DIR ?= $(LP_DIR)/duty
+DUTY_SRC ?= $(LP_SRC)
+DUTY_NETLIST ?= $(LP_PNR_DIR)/6_final.v
+DUTY_RUN ?= +test=workload +seed=1 +pclk_period_ns=10 +period_ns=0.714
+DUTY_WINDOW_NS ?= 28416.308 29558.708
+DUTY_ARGS = --memories $(MEMORY_MODELS) --testbench $(DUTY_SRC)/tb/nts_model.sv $(DUTY_SRC)/tb/nts_tb.sv \
   --monitor tests/duty/duty_monitor.sv --define NTS_ID_REGISTER --plusargs "$(DUTY_RUN)" --window $(DUTY_WINDOW_NS)
 
 .PHONY: duty-netlist duty-rtl
 
 # The netlist is copied before the run, because the layout can be rerun while the simulation reads it.
-duty-netlist: $(LP_SRC)/patched
+duty-netlist: $(DUTY_SRC)/patched
 	mkdir -p $(DUTY_DIR)/input
-	cp -p $(LP_PNR_DIR)/6_final.v $(DUTY_DIR)/input/6_final.v
+	cp -p $(DUTY_NETLIST) $(DUTY_DIR)/input/6_final.v
 	python3 scripts/sram_duty.py --netlist $(DUTY_DIR)/input/6_final.v --kit-verilog $(KIT_VERILOG) $(DUTY_ARGS) \
 	  --simulator "$(SIM_GATES)" --work $(DUTY_DIR)/netlist
 
-duty-rtl: $(LP_SRC)/patched
-	python3 scripts/sram_duty.py --rtl $(LP_SRC)/rtl/*.sv --cells sim/cells/icg_model.sv sim/cells/tie_models.sv \
+duty-rtl: $(DUTY_SRC)/patched
+	python3 scripts/sram_duty.py --rtl $(DUTY_SRC)/rtl/*.sv --cells sim/cells/icg_model.sv sim/cells/tie_models.sv \
 	  $(DUTY_ARGS) --simulator "$(SIM_RTL)" --work $(DUTY_DIR)/rtl
 
 # release 2.0's routed DEF is among the layouts held to their MD5s

@@ -74,7 +74,8 @@ if {[llength $spares] != 8} {
 # spare groups
 # Groups stand every 25 um where macro pins and port registers are near and every
 # 100 um in the centre column, at release 1.1's sites, so that a fix adds at most
-# about twice that distance of wire to the slack that is left there.
+# about twice that distance of wire to the slack that is left there. A variant may set
+# other pitches (spare_port_pitch, spare_column_pitch) ahead of this script.
 set spare_mix {NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L INVx2_ASAP7_75t_L AOI21x1_ASAP7_75t_L OAI21x1_ASAP7_75t_L
   AO22x1_ASAP7_75t_L XOR2x1_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set core [$block getCoreArea]
@@ -130,7 +131,10 @@ proc free_spans {x} {
 }
 
 set sites {}
-set port_pitch [expr {25 * $dbu}]
+if {![info exists spare_port_pitch]} {
+  set spare_port_pitch 25
+}
+set port_pitch [expr {int($spare_port_pitch * $dbu)}]
 for {set x [expr {$core_x0 + $port_pitch / 2}]} {$x < $core_x1} {incr x $port_pitch} {
   if {$x > $column_x0 && $x < $column_x1} {
     continue
@@ -143,7 +147,10 @@ for {set x [expr {$core_x0 + $port_pitch / 2}]} {$x < $core_x1} {incr x $port_pi
     }
   }
 }
-set column_pitch [expr {100 * $dbu}]
+if {![info exists spare_column_pitch]} {
+  set spare_column_pitch 100
+}
+set column_pitch [expr {int($spare_column_pitch * $dbu)}]
 set count [expr {int(ceil(double($core_y1 - $core_y0) / $column_pitch))}]
 for {set index 0} {$index < $count} {incr index} {
   lappend sites [list $middle [expr {$core_y0 + ($core_y1 - $core_y0) * (2 * $index + 1) / (2 * $count)}]]

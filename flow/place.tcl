@@ -6,6 +6,12 @@ set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 
 set block [ord::get_db_block]
 
+# the variant's own placement guides
+set guides [file join [file dirname [info script]] ${flow_variant}_guides.tcl]
+if {$flow_variant ne "" && [file exists $guides]} {
+  source $guides
+}
+
 # first global placement
 # The centre column holds every row, column and grant wire, so placement also spreads
 # for routes there.

@@ -246,6 +246,13 @@ if {[info exists ::env(CHECK_SPARE_GROUPS)]} {
       $incomplete $::env(CHECK_SPARE_GROUPS)]
   }
 
+  # distance limits: the mean and the farthest from port registers and SRAM inputs, and the farthest in the
+  # centre column (CHECK_SPARE_LIMITS, in um)
+  lassign {25.0 60.0 50.0} port_mean_limit port_limit column_limit
+  if {[info exists ::env(CHECK_SPARE_LIMITS)]} {
+    lassign $::env(CHECK_SPARE_LIMITS) port_mean_limit port_limit column_limit
+  }
+
   proc spare_distance {x y} {
     set best 1e9
     foreach group $::groups {
@@ -291,7 +298,7 @@ if {[info exists ::env(CHECK_SPARE_GROUPS)]} {
     set box [[$block findInst $name] getBBox]
     lappend points $name [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
   }
-  worst_distance "port registers" $points 25.0 60.0
+  worst_distance "port registers" $points $port_mean_limit $port_limit
 
   set points {}
   set core [$block getCoreArea]
@@ -316,13 +323,13 @@ if {[info exists ::env(CHECK_SPARE_GROUPS)]} {
       }
     }
   }
-  worst_distance "SRAM input pins" $points 25.0 60.0
+  worst_distance "SRAM input pins" $points $port_mean_limit $port_limit
 
   set points {}
   for {set y [$core yMin]} {$y <= [$core yMax]} {incr y [expr {int($dbu)}]} {
     lappend points [format "centre column y %.0f um" [expr {$y / $dbu}]] [expr {$middle / $dbu}] [expr {$y / $dbu}]
   }
-  worst_distance "centre column points" $points 50.0 50.0
+  worst_distance "centre column points" $points $column_limit $column_limit
 }
 
 if {[llength $failures]} {
