@@ -274,3 +274,60 @@ run. The findings are P1 to P4.
      - The flow inserts the spare groups at release 1.1's sites after the first global placement, and the revision
        ties come from the RTL.
      - the spare group count and distances in ``make check-layout``, and coverage in the whole sign-off
+
+The plan for release 3.0, the 1.5625 GHz speed grade, and its limits were reviewed from the requirements and release
+2.0's records before the first run, with attention to the operating cases, the limits, the mode changes and the
+budgets. The findings are G1 to G5. Two of them changed the locked limits (G2, G3), and no requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - G1
+     - high
+     - Balancing the queue SRAM's gated clock against its feeders would remove the two hold buffers on the read
+       address, but setup and hold at ``raddr`` are checked against the same ``rclk`` edge. The 27.8 ps by which the
+       late macro clock relieves setup would go, the macro would still need about 55 ps of hold at FF and 10 ps of
+       uncertainty, and the write gate's enable, about +15 ps at 640 ps, would fall to about -11 ps.
+     - The macro clocks stay late behind their gates. Hold delay on the SRAM inputs goes only on short branches ahead
+       of the search, never on the segment that the setup path shares, and the read address path (-60.9 ps) and the
+       credit loop (-60.6 ps) are shortened in the RTL.
+     - the read address and credit loop paths before and after each RTL change, and the gate enables' slack at SS
+       and FF, in release 3.0's record
+   * - G2
+     - high
+     - Port budgets scaled with the clock (224 and 287 ps) hand the block part of the neighbour's share, although
+       250 and 320 ps are the delay outside the block at SS, which a faster clock does not shorten. A neighbour at 250
+       ps would then need a 666 ps cycle.
+     - The budgets stay at 250 and 320 ps in the locked limits. The port outputs come from registers at their pins
+       with no logic after them, and each input's first register stands at its pin.
+     - sign-off's port budgets and slack in ``func`` at SS on release 3.0, and the output reading
+   * - G3
+     - medium
+     - Scaling all of release 2.0's 260 mW by 714/640 gave 290 mW, about 10 mW looser than release 2.0's target,
+       because the 80 mW of fixed macro figures and the 4.56 mW of leakage do not grow with the clock.
+     - ``power_mw`` is at most 280 mW: 84.56 mW plus 175.44 mW times 714/640.
+     - sign-off's power check over the window on release 3.0, against release 2.0's layout on the same 640 ps run
+   * - G4
+     - medium
+     - The bench draws its stimulus on every ``clk`` edge while the table loads are timed by ``pclk``, so at 640 ps
+       the window holds different tables and traffic. A comparison with release 2.0's 248.2 mW or its duty table
+       would compare different traffic.
+     - The window at 640 ps holds a different draw of the same kind of schedule, and release 3.0 is compared with
+       release 2.0's layout on the same 640 ps run.
+     - a baseline run of sign-off's power check on release 2.0's layout under the release 3.0 limits, and the SRAM
+       clock duty of both layouts on the 640 ps run
+   * - G5
+     - low
+     - The spare spacing came from release 1.1's slack (+22 ps at port registers and SRAM inputs, about 90 ps in the
+       centre) and the insertion-delay bound from +16.1 ps of internal slack at 714 ps. At 640 ps a metal-only fix at
+       release 2.0's spacing adds 13 to 46 ps of wire to cones closed to a few picoseconds.
+     - The spacing and the bound are derived again from the slack that release 3.0 closes with, and one sample
+       metal-only fix is timed on the release 3.0 layout.
+     - the spacing and the bound in the specification, the sample fix's slack in the record, and the spare distances
+       in ``make check-layout``

@@ -36,16 +36,16 @@ step route make finish THREADS="$jobs"
 step route-check python3 scripts/check_route.py build/nts/reports
 step equivalence make eq THREADS="$jobs"
 
-# Release 2.0: its flow through routing, function checks, equivalence and empty queue bench.
-# The ECO stages of releases 1.1 and 1.2 are left to make layout-md5; their mutants stay.
-step low-power make low-power THREADS="$jobs"
-step low-power-route-check python3 scripts/check_route.py build/low_power/nts/reports nts_low_power
-step low-power-function signoff run signoff/nts_low_power.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}" \
-    -j "$jobs" --out build/signoff/ci-low-power-function
-step low-power-equivalence make eq THREADS="$jobs" EQ_NETLIST=build/low_power/nts/6_final.v \
-    EQ_RTL_DIR=build/low_power/src/rtl EQ_SYNTH_DIR=build/low_power/synth
-step empty-queue make empty-queue THREADS="$jobs"
-step empty-queue-mutant make empty-queue-mutant THREADS="$jobs"
+# Release 3.0: its flow through routing, function checks, equivalence and own benches. Release 2.0's
+# flow and the ECO stages of releases 1.1 and 1.2 are left to make layout-md5; their mutants stay.
+step speed-grade make speed-grade THREADS="$jobs"
+step speed-grade-route-check python3 scripts/check_route.py build/speed_grade/nts/reports nts_speed_grade
+step speed-grade-function signoff run signoff/nts_speed_grade.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}" \
+    -j "$jobs" --out build/signoff/ci-speed-grade-function
+step speed-grade-equivalence make eq THREADS="$jobs" EQ_NETLIST=build/speed_grade/nts/6_final.v \
+    EQ_RTL_DIR=build/speed_grade/src/rtl EQ_SYNTH_DIR=build/speed_grade/synth
+step speed-grade-empty-queue make speed-grade-empty-queue THREADS="$jobs"
+step speed-grade-benches make speed-grade-benches THREADS="$jobs"
 step eco-mutants make eco-mutants THREADS="$jobs"
 step revision-mutants make revision-mutants THREADS="$jobs"
 
