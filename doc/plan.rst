@@ -880,7 +880,8 @@ SRAM clock gates
 ~~~~~~~~~~~~~~~~
 
 Each SRAM clock pin has a clock gate of its own in the SRAM wrapper, and the macro's enable pins keep their present
-enables. An assertion in each wrapper holds every macro enable to its gate's enable at every rising edge of ``clk``.
+enables. An assertion in each wrapper was meant to hold every macro enable to its gate's enable, but in release 2.0
+it compares one net with itself and cannot fail; release 3.0 replaces it (section Release 3.0, RTL changes).
 
 =============== ============================================= =======================================================
 pin             gate                                          enable
@@ -988,3 +989,140 @@ these own checks on the release 2.0 layout: the empty queue bench and its mutant
 xcheck``, ``make check-layout`` with the spare groups and port hold on sign-off's extraction, output reading, capture
 timing, the read-back of the views, the abstract comparison, the SRAM clock duty from the netlist simulation and
 ``make layout-md5``.
+
+Release 3.0
+-----------
+
+Release 3.0 is the 1.5625 GHz speed grade of release 2.0: the chip's faster bin runs its inter-chip lanes at 50 Gb/s,
+which in 32-bit words is a ``clk`` period of 640 ps against 714 ps. It is a new implementation with a full new mask
+set. Function, cycle counts, ports, outline, macro places, pin places and the SRAM clock gating are release 2.0's, so
+both bins share the chip floorplan and its software, and the ID register reads revision 0x30. The static latency stays
+6 cycles pin to pin and the idle test and grant one cycle per output. The port budgets stay 250 and 320 ps, since they
+are the delay outside the block at SS, which a faster clock does not shorten.
+
+The limits are release 2.0's with ``clk`` at 640 ps in ``func`` and ``power_mw`` at most 280 mW, over the third
+schedule's window of the workload run at 640 ps, 28,686.560 to 29,710.560 ns (``signoff/nts_speed_grade.limits.toml``).
+The 280 mW are release 2.0's 260 mW with the part that scales with the clock scaled: 84.56 mW of fixed macro figures
+and leakage plus 175.44 mW times 714/640. At 640 ps the window holds a different draw of the same kind of schedule,
+because the bench draws its stimulus on every ``clk`` edge while the table loads are timed by ``pclk``, so release
+3.0 is compared with release 2.0's layout on the same 640 ps run.
+
+================================ ===================================================================================
+step                             what is done
+================================ ===================================================================================
+patched copy                     release 2.0's patches, then ``speed_grade/rtl.patch`` and ``speed_grade/tb.patch``
+                                 (revision 0x30 and the testbench's expected ID), on a copy of its own
+constraints                      ``constraints/nts_speed_grade_func.sdc``, ``_shift.sdc`` and ``_capture.sdc``
+synthesis                        the same synthesis script on that copy, at 640 ps
+layout                           the flow variant ``speed_grade`` in ``build/speed_grade/nts``
+views                            release 1.0's view scripts, committed in ``views/speed_grade/``
+================================ ===================================================================================
+
+Releases 1.0 to 2.0 keep their RTL, patches, constraints and scripts, and ``make layout-md5`` rebuilds them to their
+MD5s, release 2.0's DEF among them.
+
+Constraints of each release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every release reads the same mode files, which set the functional period and the crossing bound from
+``functional_period`` (714 ps unless set first). Release 3.0's files set it to 640 ps and then read them.
+
+=========== ========================================================== ===================================================
+release     files read                                                 ``clk`` in ``func`` and crossing bound
+=========== ========================================================== ===================================================
+1.0 to 2.0  ``nts_func.sdc``, ``nts_shift.sdc``, ``nts_capture.sdc``,  714 ps
+            each reading ``nts_common.sdc``
+3.0         ``nts_speed_grade_func.sdc``, ``_shift.sdc``,              640 ps
+            ``_capture.sdc``, each reading the file above
+=========== ========================================================== ===================================================
+
+The crossing bound follows the functional period, because held data is read at least two ``clk`` edges after the
+synchronized request, so only skew inside ``clk`` counts against it.
+
+RTL changes
+~~~~~~~~~~~
+
+Release 2.0's layout timed at 640 ps with these constraints (run 23) fails setup at SS by up to 60.5 ps over 2,259
+endpoints. The queue SRAM read address and the credit loop cannot be given slack by clock placement, since setup and
+hold at a macro input move with its clock. Each change keeps every cycle count: logic moves across an existing
+register, a decision is taken a cycle ahead from next-state values, or an encoding changes.
+
+======================================= =============================================================================
+change (``nts_input``)                  effect
+======================================= =============================================================================
+``pending`` flag per queue              count above in-flight, loaded in the gated pointer block from next-state values
+                                        (both outcomes of the late nomination computed ahead), replaces the 4-bit
+                                        compare at the head of eligibility
+one-hot record 4 (``result_queue``)     loaded from a decode of record 3, with ``result_live`` in one register, takes
+                                        the queue compares out of the granted and refused masks
+one-hot record 0 (``nominated``)        the previous nomination, so a cancel is the static-word test ANDed with it
+``credit_queue`` register               ``tx_credit``'s queue field, loaded with ``grant`` and zero otherwise
+======================================= =============================================================================
+
+A trial synthesis of the input unit alone at a free period, with the cancel mask registered straight from the rx
+pins (a form left out, since those pins must go straight into a register), read the address 52 ps earlier through 9
+cells in place of 12, for about 300 more cells and 51 more flip-flops an input. In sign-off's timing at SS the worst
+read address moves from -57.1 ps on release 2.0's layout to +11.1 ps on a release 3.0 layout. The credit loop keeps release 2.0's RTL. A registered
+request, formed a cycle ahead with the next hop's credit looked up from the counters' next state, shortened the loop
+in synthesis from 461 to 371 ps, but added 5,905 cells to the core. In layout the wider core lost more to wire than
+the loop gained: the worst core paths read -25 ps at placement and -4.7 ps after the tree, against -18.7 and +0.1 ps
+without it, and global routing overflowed once the port registers stood at their pins. The credit loop is closed by
+placement and repair instead (section Physical).
+
+Two findings on release 2.0's RTL are corrected here. The interface specification gives zero queue bits on a credit
+bus whose valid bit is 0, but release 2.0's ``tx_credit`` carried the last nominated queue there, and the new
+``credit_queue`` register fixes it. The assertions in the SRAM wrappers compared a macro enable with the gate's
+enable, one net, and could never fail. Each wrapper now counts the rising edges at the macro's own clock pins and
+stops the simulation when an enabled cycle passes without one, half a cycle after the ``clk`` edge.
+
+Physical
+~~~~~~~~
+
+The flow is release 2.0's with four steps of its own (``flow/speed_grade_*.tcl``):
+
+- The first global placement keeps the core's registers, and the logic cones behind them, in the 80 um centre column
+  (``flow/speed_grade_guides.tcl``). Left free, the larger input units pushed the core 60 um west and the credit loop
+  lost over 100 ps of wire. The guide is removed after that placement, because the placer keeps repair and tree
+  buffers out of a group's box.
+- Every tx port register, with the inverters and buffers between its QN and the pin, is moved onto its pin and
+  legalized, and the other cells are placed once more around them. The inputs' first registers take no logic but the
+  reset gate and are left where timing puts them.
+- The spare groups stand every 12.5 um near ports and SRAMs and every 50 um in the centre column (section Spares).
+- The repair after routing and the final timing read OpenROAD's extraction of the routed DEF, as sign-off does, in
+  place of the flow's own, which read the link paths 6 to 9 ps optimistic in release 2.0.
+
+The SRAM clocks stay late behind their gates, as in release 2.0, and SLVT is given by the repair steps to the cells
+of failing paths, within the 32% limit.
+
+Spares
+~~~~~~
+
+A metal-only fix adds wire from the logic to the nearest group and back, about 1 ps of delay for every um of
+distance at SS (release 2.0's sample fix added 13 to 46 ps at 15.8 to 45.4 um). At 640 ps release 3.0 closes with
+median setup slacks of 50 ps on the queue read address, 92 ps at the rx registers and 200 ps at the tx outputs (a
+working layout, sign-off's timing at SS), so the groups must stand close enough that a fix on a median path keeps
+half its slack. Groups every 12.5 um near the ports and SRAMs, and every 50 um in the centre column, give 216 groups;
+``make check-layout`` holds the mean distance from port registers and SRAM inputs to 12.5 um, the farthest to 45 um,
+and every point of the centre column to 25 um. One sample fix is timed on the release layout (release 3.0's record).
+
+Insertion delay bound
+~~~~~~~~~~~~~~~~~~~~~
+
+The terms of release 1.0's derivation (section Clocks) are taken again at 640 ps from release 3.0's own slack. The
+internal term binds: an internal path whose branches split near the root loses 10% of any growth of the mean arrival
+M, so the tree may grow by ten times the internal setup slack at SS. With about +10 ps of internal slack at a latest
+arrival of about 360 ps, the bound is about 450 ps; it is set at 430 ps, release 2.0's figure. The port terms leave
+far more: the tx outputs close with over 100 ps of setup at SS, which allows M up to 2 ns, and the port hold at FF
+keeps its 5% of M (``make check-layout``).
+
+Sign-off
+~~~~~~~~
+
+``signoff/nts_speed_grade.toml`` includes the locked limits and has no frozen table. Its views are in
+``views/speed_grade/``, compared by its rebuilt check, and its fourth fault moves one pin of a copy of the abstract
+for ``make speed-grade-compare-abstract``, which holds release 3.0's abstract to release 2.0's. ``make signoff``
+runs the sign-off and these own checks on the release 3.0 layout: the empty queue bench and its mutants, the credit
+monitor and the input unit's lockstep bench (``make speed-grade-benches``), ``make scan-shift``, ``make xcheck``,
+``make check-layout`` with the spare groups, the SLVT share and port hold on sign-off's extraction, output reading,
+capture timing, the read-back of the views, the abstract comparison, the SRAM clock duty of both layouts on the 640
+ps run and ``make layout-md5``. ``make signoff-2.0`` signs off release 2.0 as before.

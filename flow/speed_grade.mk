@@ -56,8 +56,8 @@ speed-grade-compare-abstract: scripts/compare_abstract.py scripts/lef_abstract.p
 
 # the project's own checks on the release 3.0 layout, with its own constraints
 SG_FLAT_RUN = $(BUILD)/signoff/nts_speed_grade
-SG_SPARE_GROUPS ?= 60
-SG_SPARE_LIMITS ?= 12.5 30 25
+SG_SPARE_GROUPS ?= 216
+SG_SPARE_LIMITS ?= 12.5 45 25
 SG_CHECK_SDC = CHECK_LAYOUT_SDC=$(SG_SDC_DIR)/nts_speed_grade_func.sdc PORT_HOLD_SDC=$(SG_SDC_DIR)/nts_speed_grade_func.sdc
 
 .PHONY: speed-grade-checks speed-grade-timing-checks speed-grade-read-views speed-grade-empty-queue speed-grade-duty \

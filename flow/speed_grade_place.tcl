@@ -119,12 +119,14 @@ if {[llength $unregistered] > 0} {
 
 # The rest of the logic is placed once more around the legalized port cells, so that what
 # feeds them or reads them follows them toward the edge.
+# The spare groups and the SRAM clock gates keep the places given above.
 detailed_placement
-foreach inst $port_cells {
+set held [concat $port_cells $sram_gates $spares]
+foreach inst $held {
   $inst setPlacementStatus LOCKED
 }
 global_placement -incremental -timing_driven -routability_driven -density 0.55
-foreach inst $port_cells {
+foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 puts "place: [llength $port_cells] port registers and their output inverters and buffers at their pins"
