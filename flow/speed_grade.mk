@@ -125,3 +125,31 @@ signoff-3.0: speed-grade speed-grade-views
 	  $(MAKE) --no-print-directory $$target || { echo "make signoff-3.0: $$target failed"; status=1; }; \
 	done; \
 	exit $$status
+
+# One sample metal-only fix on the release 3.0 layout, release 1.1's sample on the same status bit, timed at SS.
+# It runs in a scratch folder that no release view or sign-off run reads.
+SG_SAMPLE_FIX_DIR = $(SG_DIR)/sample_fix
+
+.PHONY: speed-grade-sample-fix
+speed-grade-sample-fix:
+	mkdir -p $(SG_SAMPLE_FIX_DIR)/logs
+	PNR_DIR=$(SG_SAMPLE_FIX_DIR) ECO_START=$(SG_PNR_DIR)/6_final.odb SDC_FILE=$(SG_SDC_DIR)/nts_speed_grade_func.sdc \
+	  SIGNOFF_MODE=func SIGNOFF_ROLE=slow $(PNR) scripts/eco_sample_fix.tcl > $(SG_SAMPLE_FIX_DIR)/logs/sample_fix.log 2>&1 \
+	  || { tail -n 30 $(SG_SAMPLE_FIX_DIR)/logs/sample_fix.log; exit 1; }
+	cat $(SG_SAMPLE_FIX_DIR)/reports/sample_fix.rpt
+
+# release 3.0 picture, SLVT cells marked
+.PHONY: speed-grade-picture
+speed-grade-picture: doc/images/layout_release_3.0.png
+
+$(SG_PNR_DIR)/route_slvt.png: scripts/picture.tcl $(SG_PNR_DIR)/6_final.def
+	mkdir -p $(SG_PNR_DIR)/logs
+	PICTURE_DEF=$(SG_PNR_DIR)/6_final.def PICTURE_PNG=$@ PICTURE_MARK_SLVT=1 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -gui -no_splash -exit scripts/picture.tcl > $(SG_PNR_DIR)/logs/route_picture.log 2>&1 \
+	  || { tail -n 20 $(SG_PNR_DIR)/logs/route_picture.log; exit 1; }
+	grep '^picture:' $(SG_PNR_DIR)/logs/route_picture.log
+
+doc/images/layout_release_3.0.png: $(SG_PNR_DIR)/route_slvt.png
+	cp $< $@
+
+picture: doc/images/layout_release_3.0.png

@@ -193,6 +193,33 @@ if {[info exists ::env(PICTURE_MARK_CELLS)]} {
   }
 }
 
+# release 3.0 SLVT cells
+# Each SLVT cell is highlighted in one colour over the density map, and the tx port
+# registers at their pins in another.
+if {[info exists ::env(PICTURE_MARK_SLVT)] && $::env(PICTURE_MARK_SLVT)} {
+  gui::set_display_controls "Heat Maps/Placement Density" visible false
+  set counts {slvt 0 cells 0}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match FILLER* [$master getName]] || [string match TAPCELL* [$master getName]]} {
+      continue
+    }
+    dict incr counts cells
+    if {[string match *_SL [$master getName]]} {
+      gui::highlight_inst [$inst getName] 0
+      dict incr counts slvt
+    }
+  }
+  lassign [ord::get_die_area] die_left die_bottom die_right die_top
+  set key_x [expr {$die_right + 8 * $bin}]
+  set key_y [expr {$die_bottom + 0.5 * ($die_top - $die_bottom)}]
+  add_label -position [list $key_x $key_y] -anchor "left center" -color green -size 9 "SLVT"
+  puts [format "picture: %d SLVT cells of %d marked" [dict get $counts slvt] [dict get $counts cells]]
+  if {[dict get $counts slvt] == 0} {
+    error "no SLVT cells found in $def_file"
+  }
+}
+
 # Four pixels a bin keep the bins whole. The picture is 1000 pixels wide, so it runs
 # past the east edge and the legend stays off the macros.
 set resolution [expr {$bin / 4}]
