@@ -34,6 +34,7 @@ run   commit    stage      WNS (ps)  TNS (ps)     hold (ps)  ovfl   DRC      cel
 20    3f4a5c8   release    +13.5     0.0          +6.1       0      0        118k  18,128    `Release 2.0`_
 21    ac0f1cc   sign-off   +13.5     0.0          +6.1       0      0        118k  18,128    `Release 2.0`_
 22    edb43f7   release    +13.5     0.0          +6.1       0      0        118k  18,128    `Release 2.0`_
+23    c5016f6   timing     -60.5     -35,930.0    +6.1       0      0        118k  18,128    `Release 3.0`_
 ===== ========= ========== ========= ============ ========== ====== ======== ===== ========= ======================================
 
 Cells after placement count taps, tie cells and repair buffers; a dash marks a figure that was not kept.
@@ -47,7 +48,8 @@ judges the build of the row above it with the release bars, except run 16, which
 from a clean checkout. Run 17 is the power check alone over the third schedule's window, on release 1.2's layout
 (328.07 mW). Runs 18 to 20 judge release 2.0's build from one clean checkout; run 18's faults check could not run for
 lack of disk space, and run 19 repeated it on the same build. Runs 21 and 22 judge release 2.0's build from a second clean
-checkout, once its views were written from OpenROAD's extraction.
+checkout, once its views were written from OpenROAD's extraction. Run 23 times release 2.0's layout at 640 ps under
+release 3.0's limits and constraints (sign-off's slack, power and IR drop checks), the baseline of release 3.0.
 
 .. _First synthesis and TSI_DEPTH: first_synthesis.rst
 .. _First placement: first_placement.rst
@@ -58,3 +60,4 @@ checkout, once its views were written from OpenROAD's extraction.
 .. _Release 1.1: release_1_1.rst
 .. _Release 1.2: release_1_2.rst
 .. _Release 2.0: release_2_0.rst
+.. _Release 3.0: release_3_0.rst

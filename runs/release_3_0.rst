@@ -1,0 +1,144 @@
+Release 3.0
+===========
+
+Release 3.0 is the 1.5625 GHz speed grade of release 2.0: ``clk`` at 640 ps with release 2.0's function, cycle
+counts, ports, outline, macro and pin places and SRAM clock gating, revision 0x30. Run 23 is the baseline, release
+2.0's layout under release 3.0's limits and constraints. The working builds below chose the design, and runs 24 and
+25 are release 3.0's sign-off runs from one clean checkout on an empty build.
+
+===== ================================================= ============================= ===========================
+run   command                                           time (eight threads)          verdict
+===== ================================================= ============================= ===========================
+23    ``signoff run signoff/nts_speed_grade_baseline``  22 min, on the working build  SIGNOFF FAIL: power and ir
+      ``.toml --only slack,power,ir -j 4``              of release 2.0 (MD5           passed (265.66 mW), slack
+                                                        fc356938...), commit c5016f6  failed (-60.5 ps)
+24    ``make signoff THREADS=8 SIGNOFF_JOBS=8``         see below                     see below
+      ``SIGNOFF_FLAGS=--record``, clean checkout at
+      2a1fa51, empty build
+===== ================================================= ============================= ===========================
+
+Baseline
+--------
+
+Run 23 timed release 2.0's routed layout with release 3.0's constraints (``constraints/nts_speed_grade_func.sdc``,
+640 ps) on sign-off's extraction. Setup at SS fails on 2,259 of 51,776 endpoints (6 of them port outputs), by -60.5
+ps at worst and -35.93 ns in all; hold keeps +6.1 ps at FF. 31% of the misses are under 10 ps, 59% between 10 and 30
+ps and 9% over 30 ps. By the endpoint's unit (``scripts/slack_classes.py`` on ``timing/func/SS/sta.tsv``):
+
+========================================= ========== =========== ==========
+endpoints                                 failing    worst (ps)  TNS (ns)
+========================================= ========== =========== ==========
+credit counters and ``available`` flags   1,215      -60.5       -22.87
+queue SRAM read address                   63         -57.1       -1.74
+blocked flags                             147        -49.3       -1.85
+table read-back stage and slot RAM data   17         -43.4       -0.32
+tx words from the interchange             51         -39.9       -0.48
+arbiters                                  43         -33.9       -0.59
+input queue state                         190        -30.6       -1.80
+column words and sources                  509        -30.4       -6.05
+other core registers                      17         -28.6       -0.20
+port outputs (``link15_tx_word``)         6          -11.2       -0.03
+queue SRAM gate                           1          -4.2        0.00
+========================================= ========== =========== ==========
+
+The worst paths::
+
+    -60.5 u_core.g_output[6].g_queue[1].u_credit.available/QN -> u_core.g_output[6].g_queue[11].u_credit.count[1]/D
+    -57.1 u_input_00.record_queue[17]/QN -> u_input_00.u_voq_ram.u_macro/raddr_in[1]
+    -55.5 u_input_09.g_queue[14].inflight_reg[1]/QN -> u_input_09.u_voq_ram.u_macro/raddr_in[1]
+    -51.1 u_input_09.rx_type[1]/QN -> u_input_09.u_voq_ram.u_macro/raddr_in[0]
+    -49.3 u_core.g_output[6].g_queue[3].u_credit.available/QN -> u_core.blocked[120]/D
+
+Sign-off's flat timing puts the link outputs at -11.2 ps, against -43 ps in the flow's own timing of the same layout,
+whose extraction is optimistic on the port wires and whose port reference differs.
+
+Sign-off's power check over the 640 ps window on release 2.0's layout reads 265.66 mW: macros 195.82, clock tree
+11.87, flip-flops 30.45, combinational 27.52 and leakage 4.56 mW, static IR drop 1.82% (12.8 mV). ``workload_ns`` is
+1,024.0 and the run is 30,026.7 ns long (the check's note). The goal is 280 mW, so the speed grade has about 14 mW
+for its own changes.
+
+Gate enables
+~~~~~~~~~~~~
+
+Worst enable checks at each gate kind (``scripts/gate_enables.py`` on the SS and FF slack rows):
+
+=============== =================== ================= =================== =================
+gate            run 23, setup SS    run 23, hold FF   working build,      working build,
+                                                      setup SS            hold FF
+=============== =================== ================= =================== =================
+slot ``clk``    +208.0              +77.2             +189.1              +78.2
+queue ``wclk``  +15.1               +100.0            +49.5               +97.8
+queue ``rclk``  +105.2              +47.2             +154.9              +48.0
+queue pointers  +36.1               +84.8             +65.0               +54.4
+table fields    +337.9              +96.4             +289.4              +110.0
+=============== =================== ================= =================== =================
+
+The working build is the layout of the sign-off check in the development table (``--only slack,electrical``) on the
+release 3.0 RTL. The write gate's enable keeps +49.5 ps at 640 ps, so the macro clocks stay late behind their gates.
+
+Working builds
+--------------
+
+Each build ran the flow at eight threads in its own folder. Flow figures are the flow's final timing at SS on
+OpenROAD's extraction of the routed DEF; sign-off figures come from ``signoff run ... --only slack,electrical`` on the
+same layout.
+
+===================================================== ============ ============ ==============================================
+build                                                 global route final        finding
+===================================================== ============ ============ ==============================================
+release 2.0's RTL at 640 ps, release 2.0's flow       +11.2        not routed   the repair at 640 ps closes most of the wall
+release 2.0's RTL, port registers at their pins,      +0.4         +2.3, sign-  sign-off: setup +7.1 ps, hold +6.0 ps, 0 of
+repair on OpenROAD's extraction                                    off +7.1     51,776 endpoints fail; the read address is
+                                                                                the worst class (+7.1)
+registered request in the core (5,905 more cells)     overflow     --           the core widened east, global routing failed;
+                                                                                without port registers at their pins -25 ps
+                                                                                at placement and -4.7 ps after the tree
+input unit change, port registers of both directions  --           --           the core drifted 60 um west, -145 ps at
+at their pins                                                                   placement on the credit loop
+the same, core held in the 80 um centre column        -26.8        --           rx registers at the pins stretched the cancel
+through all stages                                                              path into the read address (-26.8 ps)
+tx registers only at their pins, core column 56 um    -49.2        --           core too dense to route; the group's box also
+                                                                                kept the tree and repair buffers out
+the same, core column 96 um, kept through all stages  -30.3        -17.9        the tree's and repair's buffers kept out of
+                                                                                the column stretched the core's paths
+core column 80 um for the first global placement      +1.9         +10.5        sign-off: setup +9.6 ps, hold +6.7 ps, 0 of
+only                                                                            53,408 endpoints fail; power 269.68 mW
+the same, spare groups and SRAM gates held in place   --           +14.7        the release layout (run 24 repeats its DEF,
+during the second placement                                                     MD5 d3cc31b3...)
+===================================================== ============ ============ ==============================================
+
+Placement alone moves these figures by tens of picoseconds from one netlist to the next, so each change was judged
+after the tree and global routing, not at placement.
+
+RTL changes, before and after
+-----------------------------
+
+Sign-off's worst setup at SS of each path class (``scripts/slack_classes.py``):
+
+=========================== ====================== ====================== ======================
+class                       run 23 (release 2.0    release 2.0's RTL,     release 3.0's RTL,
+                            layout)                new flow               new flow
+=========================== ====================== ====================== ======================
+queue SRAM read address     -57.1                  +7.1                   +11.1
+credit counters and flags   -60.5                  +22.3                  +18.2
+blocked flags               -49.3                  +17.7                  +20.2
+column words and sources    -30.4                  +19.8                  +18.7
+arbiters                    -33.9                  +30.9                  +34.0
+port outputs                -11.2                  +94.5                  +106.4
+=========================== ====================== ====================== ======================
+
+The read address gains 4 ps over release 2.0's RTL in the same flow, and its worst path now starts at the
+``rx_type`` register rather than at a queue's count or record 4. The credit loop keeps release 2.0's RTL and closes
+in placement and repair; the registered request tried for it is in the specification (section Release 3.0, RTL
+changes). Every change passed the locked bench at 0.714 and 0.640 ns in the simulator and at 0.640 ns in Verilator,
+the input unit's lockstep bench against release 2.0's unit (5 seeds of 100,000 cycles, four ports) and the credit
+monitor (``make speed-grade-benches``).
+
+Open and unchecked
+------------------
+
+- The sample metal-only fix (``make speed-grade-sample-fix``) refuses both status bits of release 3.0's netlist: each
+  bit's net feeds the read path and other logic through one gate, so it can't be inverted alone, and no other sample
+  was written. The spare distances are measured (``make check-layout``) but no fix was timed on release 3.0.
+- The power figure of the working build (269.68 mW) is the sum of the power check's instance table and the 80 mW of
+  fixed macro figures; its check was stopped before its report was written.
