@@ -63,18 +63,17 @@ Gate enables
 Worst enable checks at each gate kind (``scripts/gate_enables.py`` on the SS and FF slack rows):
 
 =============== =================== ================= =================== =================
-gate            run 23, setup SS    run 23, hold FF   working build,      working build,
-                                                      setup SS            hold FF
+gate            run 23, setup SS    run 23, hold FF   run 24, setup SS    run 24, hold FF
 =============== =================== ================= =================== =================
-slot ``clk``    +208.0              +77.2             +189.1              +78.2
-queue ``wclk``  +15.1               +100.0            +49.5               +97.8
-queue ``rclk``  +105.2              +47.2             +154.9              +48.0
-queue pointers  +36.1               +84.8             +65.0               +54.4
-table fields    +337.9              +96.4             +289.4              +110.0
+slot ``clk``    +208.0              +77.2             +209.0              +56.0
+queue ``wclk``  +15.1               +100.0            +67.0               +100.5
+queue ``rclk``  +105.2              +47.2             +110.5              +56.8
+queue pointers  +36.1               +84.8             +57.1               +48.2
+table fields    +337.9              +96.4             +284.8              +118.2
 =============== =================== ================= =================== =================
 
-The working build is the layout of the sign-off check in the development table (``--only slack,electrical``) on the
-release 3.0 RTL. The write gate's enable keeps +49.5 ps at 640 ps, so the macro clocks stay late behind their gates.
+The write gate's enable keeps +67.0 ps at 640 ps on release 3.0's layout, so the macro clocks stay late behind their
+gates, as in release 2.0.
 
 Working builds
 --------------
@@ -115,17 +114,20 @@ RTL changes, before and after
 
 Sign-off's worst setup at SS of each path class (``scripts/slack_classes.py``):
 
-=========================== ====================== ====================== ======================
-class                       run 23 (release 2.0    release 2.0's RTL,     release 3.0's RTL,
-                            layout)                new flow               new flow
-=========================== ====================== ====================== ======================
-queue SRAM read address     -57.1                  +7.1                   +11.1
-credit counters and flags   -60.5                  +22.3                  +18.2
-blocked flags               -49.3                  +17.7                  +20.2
-column words and sources    -30.4                  +19.8                  +18.7
-arbiters                    -33.9                  +30.9                  +34.0
-port outputs                -11.2                  +94.5                  +106.4
-=========================== ====================== ====================== ======================
+=========================== ================= ================= ================= =================
+class                       run 23 (release   release 2.0's     release 3.0's     run 24 (release
+                            2.0 layout)       RTL, new flow     RTL, new flow     3.0 layout)
+=========================== ================= ================= ================= =================
+queue SRAM read address     -57.1             +7.1              +11.1             +15.3
+credit counters and flags   -60.5             +22.3             +18.2             +27.4
+blocked flags               -49.3             +17.7             +20.2             +38.1
+column words and sources    -30.4             +19.8             +18.7             +27.4
+arbiters                    -33.9             +30.9             +34.0             +44.2
+rx inputs                   --                --                +9.6              +14.3
+port outputs (tx)           -11.2             +94.5             +106.4            +101.3
+=========================== ================= ================= ================= =================
+
+The two middle columns are working builds (section Working builds); run 24's layout is the last of them.
 
 The read address gains 4 ps over release 2.0's RTL in the same flow, and its worst path now starts at the
 ``rx_type`` register rather than at a queue's count or record 4. The credit loop keeps release 2.0's RTL and closes
