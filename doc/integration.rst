@@ -359,3 +359,36 @@ after the reference shift), the APB outputs' setup -0.1 ps, and every hold group
 differences are the combinational APB arcs' bounds (+5.1 ps), where the flat timing has no path of its own. As
 written, without the derate, the outputs read up to 27.7 ps optimistic at SS and 12.7 ps at FF, as release 1.0's
 did (section Hand-off views).
+
+Release 3.0
+-----------
+
+Release 3.0 is the 1.5625 GHz speed grade: ``clk`` runs at 640 ps, and the port budgets stay 250 ps at the cluster
+ports and 320 ps at the link ports, so the neighbour's clock-to-output and the channel wire keep release 2.0's
+share while the block takes 74 ps less. Pins, outline and macro places are release 2.0's, and ``make
+speed-grade-compare-abstract`` holds its abstract to release 2.0's, so both bins use one chip floorplan. The ID
+register reads revision 0x30. Its views are built by ``make speed-grade-views`` into ``build/speed_grade/nts/views``
+and committed in ``views/speed_grade/``.
+
+One behaviour changes at the pins: ``P_tx_credit`` now drives its queue bits as 0 whenever its valid bit is 0, as the
+section Links and credits asks. Releases 1.0 to 2.0 left the last nominated queue there, so a neighbour that reads
+the queue bits without valid behaves differently with them.
+
+Every tx word and tx credit comes from a register at its pin: the link outputs' worst setup at SS is +101.3 ps,
+against -11.2 ps for release 2.0's layout at the same period (run 23). From release 3.0's sign-off run (run 24) by
+``make speed-grade-timing-checks``:
+
+=================== ====================== ========================== ==========================
+outputs, 3.0        setup at SS (ps)       hold at SS (ps)            hold at FF (ps)
+                    sign-off / opposite    sign-off / opposite        sign-off / opposite
+=================== ====================== ========================== ==========================
+cluster ports       135.1 / 80.9           94.4 / 40.2                48.0 / 15.9
+                    (cluster08)            (cluster02)                (cluster02)
+link ports          101.3 / 47.1           100.2 / 46.0               46.3 / 14.2
+                    (link13)               (link14)                   (link13)
+APB outputs         1825.4 / 1802.8        98.4 / 75.7                47.3 / 34.5
+=================== ====================== ========================== ==========================
+
+The narrowest port hold margins at FF on sign-off's extraction are 20.5 ps (``clk``, against 9.3 ps asked) and
+20.7 ps (``pclk``, against 4.0 ps). The mean ``clk`` arrival at the registers is 320.7 ps at SS in sign-off's
+report, and the port registers stand within 8.8 ps of it.

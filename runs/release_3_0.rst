@@ -12,10 +12,26 @@ run   command                                           time (eight threads)    
 23    ``signoff run signoff/nts_speed_grade_baseline``  22 min, on the working build  SIGNOFF FAIL: power and ir
       ``.toml --only slack,power,ir -j 4``              of release 2.0 (MD5           passed (265.66 mW), slack
                                                         fc356938...), commit c5016f6  failed (-60.5 ps)
-24    ``make signoff THREADS=8 SIGNOFF_JOBS=8``         see below                     see below
-      ``SIGNOFF_FLAGS=--record``, clean checkout at
-      2a1fa51, empty build
+24    ``make signoff THREADS=8 SIGNOFF_JOBS=8``         132 min, 17:23 to 19:36 UTC   SIGNOFF PASS, 30 passed,
+      ``SIGNOFF_FLAGS=--record``, clean checkout at     (sign-off 92 min)             record written; every own
+      2a1fa51, empty build                                                            check passed, exit 0
+25    ``make signoff THREADS=8 SIGNOFF_JOBS=8``         @@RUN25TIME@@                 @@RUN25V@@
+      ``SIGNOFF_FLAGS=--release``, second clean
+      checkout at fe1ec1b, empty build
 ===== ================================================= ============================= ===========================
+
+Run 24 built release 3.0's synthesis, layout and views from the clean checkout in under 6 minutes, to the working
+build's DEF (MD5 d3cc31b35ae75c2afc43e4b3ac2f124e), and its rebuilt check found the views byte for byte equal to the
+committed ones. It ended in SIGNOFF PASS with 30 checks passed and wrote release 3.0's 20 record figures to
+``runs/signoff.csv`` (excerpt ``runs/signoff/run24.rst``). The sign-off's routing check, whose audit of the
+constraints took 85 minutes, was the longest part. The own checks that followed passed: the empty queue bench at
+three depths and its four mutants, the credit monitor and the input unit's lockstep bench with its broken copy
+caught, scan-shift, xcheck, check-layout with 216 spare groups and port hold on sign-off's extraction, output
+reading (every group meets with the opposite reference), capture timing (setup +79.4 ps at SS, hold +6.5 ps at FF),
+the read-back of the views (every group within 3.1 ps), the abstract against release 2.0's, and the SRAM clock duty
+of both layouts. ``make layout-md5`` rebuilt releases 1.0 to 2.0 to their MD5s, release 2.0's DEF among them, and ``make
+signoff`` exited 0 after 132 minutes. Run 25 judged a second clean checkout, at the commit that holds run 24's record, with the
+release bars.
 
 Baseline
 --------
@@ -136,6 +152,47 @@ changes). Every change passed the locked bench at 0.714 and 0.640 ns in the simu
 the input unit's lockstep bench against release 2.0's unit (5 seeds of 100,000 cycles, four ports) and the credit
 monitor (``make speed-grade-benches``).
 
+Power
+-----
+
+Sign-off's power check over the 640 ps window (28,686.560 to 29,710.560 ns of the seed 1 workload, ``workload_ns``
+1,024.0, a run of 30,026.7 ns in both):
+
+======================== ========================= ===================== ==========
+figure (mW)              release 2.0 layout (run   release 3.0 (run 24)  change
+                         23)
+======================== ========================= ===================== ==========
+total                    265.66                    275.35                +9.69
+macros                   195.82                    195.80                -0.02
+clock tree               11.87                     18.74                 +6.87
+flip-flops               30.45                     31.89                 +1.44
+combinational            27.52                     28.92                 +1.40
+leakage                  4.56                      4.65                  +0.09
+static IR drop           1.82% (12.8 mV)           1.63% (11.4 mV)
+======================== ========================= ===================== ==========
+
+The goal is 280 mW, so 4.65 mW remain. The clock tree takes most of the rise: release 3.0 has 816 more flip-flops,
+its tx registers stand at the pins far from the tree's leaves, and its tree was built for a period 74 ps shorter.
+The rest comes from the larger input units and the repair buffers of the shorter period.
+
+SRAM clock duty
+---------------
+
+``make speed-grade-duty`` counts the edges at the 48 SRAM clock pins on both routed netlists over the 640 ps
+workload. Both give the same share of ``clk`` edges in every phase, gate by gate, since the function is the same:
+
+=========== ================== ================== ==================
+window      slot ``clk``       queue ``rclk``     queue ``wclk``
+            mean (min, max)    mean (min, max)    mean (min, max)
+=========== ================== ================== ==================
+measure_2   25.00%             100.00%            39.85% (22.00,
+                                                  71.31)
+whole run   3.25%              57.64% (19.91,     52.60% (12.01,
+                                                  93.38)
+=========== ================== ================== ==================
+
+The read clocks pass every edge of the window at full offered load, as in release 2.0.
+
 Open and unchecked
 ------------------
 
@@ -144,3 +201,14 @@ Open and unchecked
   was written. The spare distances are measured (``make check-layout``) but no fix was timed on release 3.0.
 - The power figure of the working build (269.68 mW) is the sum of the power check's instance table and the 80 mW of
   fixed macro figures; its check was stopped before its report was written.
+- Sign-off's mutant draw leaves one control survivor, as in release 2.0: input 2's read clock enable stuck at 1,
+  which no functional test can see. ``make empty-queue`` catches the same mutation by counting the read clock's
+  edges in idle windows, but the sign-off's draw does not run that bench.
+- The credit loop keeps release 2.0's RTL and closes at +27.4 ps by placement and repair, where the plan wanted it
+  closed in the RTL (specification, section Release 3.0, RTL changes).
+- The flow does not steer the SRAM inputs' hold buffers: 6 of the 112 read address pins and 11 of the 16 read enables
+  take a hold buffer on the segment that the setup path shares (release 2.0's layout: 13 and 3). The read address
+  keeps +15.3 ps with them.
+- The rx registers are placed by timing, not moved onto their pins; the worst rx input keeps +14.3 ps at SS.
+- The three branches that the benches leave uncovered (98.3% of branches covered) are the new SRAM edge checks'
+  guards against a clock pin rising to x, which no run takes.
