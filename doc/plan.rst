@@ -1103,7 +1103,10 @@ median setup slacks of 50 ps on the queue read address, 92 ps at the rx register
 working layout, sign-off's timing at SS), so the groups must stand close enough that a fix on a median path keeps
 half its slack. Groups every 12.5 um near the ports and SRAMs, and every 50 um in the centre column, give 216 groups;
 ``make check-layout`` holds the mean distance from port registers and SRAM inputs to 12.5 um, the farthest to 45 um,
-and every point of the centre column to 25 um. One sample fix is timed on the release layout (release 3.0's record).
+and every point of the centre column to 25 um. ``make speed-grade-sample-fix`` times one sample on the release
+layout: the drop error bit of port 0 read inverted through the spare inverter 9.0 um away adds 18.5 um of wire and
+takes 24.6 ps from the bit's read path at SS (314.5 to 289.9 ps), the spare's own delay included, with no router or
+antenna violation and the base layers unchanged.
 
 Insertion delay bound
 ~~~~~~~~~~~~~~~~~~~~~

@@ -126,14 +126,17 @@ signoff-3.0: speed-grade speed-grade-views
 	done; \
 	exit $$status
 
-# One sample metal-only fix on the release 3.0 layout, release 1.1's sample on the same status bit, timed at SS.
-# It runs in a scratch folder that no release view or sign-off run reads.
+# One sample metal-only fix on the release 3.0 layout, timed at SS: release 1.1's sample, a spare inverter on a status
+# bit's read path, on the drop error bit of port 0, since both sync status bits of release 3.0's netlist feed the read
+# path and other logic through one gate. It runs in a scratch folder that no release view or sign-off run reads.
 SG_SAMPLE_FIX_DIR = $(SG_DIR)/sample_fix
+SG_SAMPLE_FIX_REGISTER ?= u_apb.u_register_file.drop_error[0]$$_DFF_P_
 
 .PHONY: speed-grade-sample-fix
 speed-grade-sample-fix:
 	mkdir -p $(SG_SAMPLE_FIX_DIR)/logs
 	PNR_DIR=$(SG_SAMPLE_FIX_DIR) ECO_START=$(SG_PNR_DIR)/6_final.odb SDC_FILE=$(SG_SDC_DIR)/nts_speed_grade_func.sdc \
+	  SAMPLE_FIX_REGISTER='$(SG_SAMPLE_FIX_REGISTER)' \
 	  SIGNOFF_MODE=func SIGNOFF_ROLE=slow $(PNR) scripts/eco_sample_fix.tcl > $(SG_SAMPLE_FIX_DIR)/logs/sample_fix.log 2>&1 \
 	  || { tail -n 30 $(SG_SAMPLE_FIX_DIR)/logs/sample_fix.log; exit 1; }
 	cat $(SG_SAMPLE_FIX_DIR)/reports/sample_fix.rpt

@@ -196,9 +196,12 @@ The read clocks pass every edge of the window at full offered load, as in releas
 Open and unchecked
 ------------------
 
-- The sample metal-only fix (``make speed-grade-sample-fix``) refuses both status bits of release 3.0's netlist: each
-  bit's net feeds the read path and other logic through one gate, so it can't be inverted alone, and no other sample
-  was written. The spare distances are measured (``make check-layout``) but no fix was timed on release 3.0.
+- The sample metal-only fix of release 1.1 refuses both sync status bits of release 3.0's netlist, whose nets feed the
+  read path and other logic through one gate, so ``make speed-grade-sample-fix`` takes the drop error bit of port 0.
+  On the release layout, in the flow's own extraction, it reads that bit inverted through ``spare_36_2``, 9.0 um
+  away, with 18.5 um of wire added, no router or antenna violation and no base-layer change, and the bit's read path
+  at SS goes from +314.5 to +289.9 ps. The sample stands in the APB block at the west end, where slack is wide; no
+  fix was timed at a port register or SRAM input, where the closed slack is a few picoseconds.
 - The power figure of the working build (269.68 mW) is the sum of the power check's instance table and the 80 mW of
   fixed macro figures; its check was stopped before its report was written.
 - Sign-off's mutant draw leaves one control survivor, as in release 2.0: input 2's read clock enable stuck at 1,
