@@ -1098,7 +1098,8 @@ Spares
 ~~~~~~
 
 A metal-only fix adds wire from the logic to the nearest group and back, about 1 ps of delay for every um of
-distance at SS (release 2.0's sample fix added 13 to 46 ps at 15.8 to 45.4 um). At 640 ps release 3.0 closes with
+distance at SS (13 to 46 ps at release 2.0's mean and farthest distances, 15.8 and 45.4 um; design review, finding
+G5). At 640 ps release 3.0 closes with
 median setup slacks of 50 ps on the queue read address, 92 ps at the rx registers and 200 ps at the tx outputs (a
 working layout, sign-off's timing at SS), so the groups must stand close enough that a fix on a median path keeps
 half its slack. Groups every 12.5 um near the ports and SRAMs, and every 50 um in the centre column, give 216 groups;
