@@ -16,8 +16,9 @@ run   command                                           time (eight threads)    
       ``SIGNOFF_FLAGS=--record``, clean checkout at     (sign-off 92 min)             record written; every own
       2a1fa51, empty build                                                            check passed, exit 0
 25    ``make signoff THREADS=8 SIGNOFF_JOBS=8``         sign-off 92 min, 19:07 to     SIGNOFF PASS, 31 passed,
-      ``SIGNOFF_FLAGS=--release``, second clean         20:33 UTC; own checks still   nothing open, record
-      checkout at fe1ec1b, empty build                  running at this record        compared
+      ``SIGNOFF_FLAGS=--release``, second clean         20:33 UTC; 131 min in all      nothing open, record
+      checkout at fe1ec1b, empty build                                                compared; every own check
+                                                                                      passed, exit 0
 ===== ================================================= ============================= ===========================
 
 Run 24 built release 3.0's synthesis, layout and views from the clean checkout in under 6 minutes, to the working
@@ -36,10 +37,8 @@ Run 25 ran ``make signoff`` with ``--release`` from a second clean checkout on a
 whose changes since 2a1fa51 are documents, the picture and sample fix targets and run 24's record, none of them a
 layout input. It rebuilt the same DEF and views, and ended in SIGNOFF PASS with 31 checks passed and nothing open,
 the record compared with run 24's (``runs/signoff/run25.rst``, equal to run 24's excerpt but for its title and the
-record row). Its own checks then passed with run 24's figures through the abstract comparison
-(the empty queue bench and mutants, the benches, scan-shift, xcheck, check-layout with port hold, output reading,
-capture timing and the read-back of the views). ``make speed-grade-duty`` and ``make layout-md5`` were still running
-when this record was written, so run 25's ``make signoff`` has no exit status here.
+record row). Every own check then passed with run 24's figures, ``make layout-md5`` rebuilt releases 1.0 to 2.0 to their MD5s
+in the new build, and ``make signoff`` exited 0 after 131 minutes. Release 3.0 is commit fe1ec1b.
 
 Baseline
 --------
