@@ -16,7 +16,7 @@ run   command                                           time (eight threads)    
       ``SIGNOFF_FLAGS=--record``, clean checkout at     (sign-off 92 min)             record written; every own
       2a1fa51, empty build                                                            check passed, exit 0
 25    ``make signoff THREADS=8 SIGNOFF_JOBS=8``         sign-off 92 min, 19:07 to     SIGNOFF PASS, 31 passed,
-      ``SIGNOFF_FLAGS=--release``, second clean         20:33 UTC; 131 min in all      nothing open, record
+      ``SIGNOFF_FLAGS=--release``, second clean         20:33 UTC; 131 min in all     nothing open, record
       checkout at fe1ec1b, empty build                                                compared; every own check
                                                                                       passed, exit 0
 ===== ================================================= ============================= ===========================
