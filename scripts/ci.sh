@@ -28,6 +28,17 @@ for tool in signoff make tclsh python3 verilator openroad; do
 done
 
 mkdir -p build
+# A clean build takes about 7 GB; a full disk would fail every later step with copy errors, so stop first.
+min_free_gb=${CI_MIN_FREE_GB:-15}
+free_gb=$(df -Pk build/. | awk 'NR == 2 { print int($4 / 1048576) }')
+case $free_gb in
+    ''|*[!0-9]*) echo "ci: cannot read the free space of build/"; exit 1 ;;
+esac
+if [ "$free_gb" -lt "$min_free_gb" ]; then
+    echo "ci: $free_gb GB free under build/, $min_free_gb GB needed"
+    exit 1
+fi
+echo "ci: $free_gb GB free under build/"
 step function signoff run signoff/nts.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}" -j "$jobs" --out build/signoff/ci-function
 step place make place THREADS="$jobs"
 step early signoff run signoff/nts.toml --early build/nts/2_place.def -j "$jobs" --out build/signoff/ci-early
