@@ -16,12 +16,15 @@ credit-check:
 	  --simulator "$(SIM_RTL)" --work $(CREDIT_WORK)
 
 # release 2.0's input unit against the changed one, every output in every cycle
+# Release 3.0 nominates a cancelled entry again in the cycle of the cancel, so its reference is
+# release 2.0's unit with that rule, renominate_2.0.patch.
 LOCKSTEP_BASE_DIR ?= $(LP_SRC)/rtl
+LOCKSTEP_BASE_PATCH ?= tests/cases/input_lockstep/renominate_2.0.patch
 LOCKSTEP_NEW_DIR ?= rtl
 LOCKSTEP_WORK ?= $(BUILD)/input_lockstep
 LOCKSTEP_SEEDS ?= 1 2 3 4 5
 LOCKSTEP_CYCLES ?= 100000
-LOCKSTEP_ARGS = --base $(LOCKSTEP_BASE_DIR) --cells sim/cells/icg_model.sv --memories $(MEMORY_MODELS) \
+LOCKSTEP_ARGS = --base $(LOCKSTEP_BASE_DIR) $(if $(LOCKSTEP_BASE_PATCH),--base-patch $(LOCKSTEP_BASE_PATCH)) --cells sim/cells/icg_model.sv --memories $(MEMORY_MODELS) \
   --testbench tests/input_lockstep/input_lockstep_tb.sv --cycles $(LOCKSTEP_CYCLES) --simulator "$(SIM_RTL)"
 
 input-lockstep:

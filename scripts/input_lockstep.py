@@ -21,6 +21,7 @@ def main():
     parser.add_argument("--base", required=True, help="release 2.0 RTL folder")
     parser.add_argument("--new", required=True, help="folder with the changed input unit, laid over the base")
     parser.add_argument("--patch", help="patch applied to the changed copy (paths a/rtl/...)")
+    parser.add_argument("--base-patch", help="patch applied to the release 2.0 copy (paths a/rtl/...)")
     parser.add_argument("--expect-mismatch", action="store_true")
     parser.add_argument("--cells", nargs="*", default=[])
     parser.add_argument("--memories", nargs="+", required=True)
@@ -43,7 +44,14 @@ def main():
         if not path.is_file():
             fail(f"missing {path}")
 
-    # release 2.0 copy under its own module names
+    # release 2.0 copy under its own module names, with the base patch if one is given
+    if args.base_patch:
+        shutil.copytree(base, work / "base_source" / "rtl")
+        base = work / "base_source" / "rtl"
+        result = subprocess.run(["patch", "-p1", "-d", str(work / "base_source"), "--no-backup-if-mismatch", "-i",
+                                 str(Path(args.base_patch).resolve())], capture_output=True, text=True)
+        if result.returncode != 0:
+            fail(f"{args.base_patch} does not apply: {result.stdout.strip()} {result.stderr.strip()}")
     base_copy = work / "base"
     base_copy.mkdir()
     pattern = re.compile(r"\b(" + "|".join(RENAMED) + r")\b")
