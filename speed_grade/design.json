@@ -66,7 +66,8 @@
       "+test=regs +seed=1",
       "+test=reset_switch +seed=1",
       "+test=reset_apb +seed=1",
-      "+test=reset_read +seed=1"
+      "+test=reset_read +seed=1",
+      "+test=cancel_backlog +seed=1"
     ],
     "defines": [
       "NTS_ID_REGISTER"
