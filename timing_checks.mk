@@ -5,7 +5,7 @@ TIMING_TOOL = $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
 CORNER_slow = SS
 CORNER_fast = FF
 
-.PHONY: output-reading capture-timing
+.PHONY: output-reading capture-timing capture-timing-case
 
 # Both read sign-off's layout and extraction (FLAT_RUN), which $(PNR) cannot open, so openroad
 # runs them. Each corner is a session of its own, as in sign-off, because the reference registers
@@ -26,14 +26,28 @@ $(TIMING_CHECKS_DIR)/reading_%.txt: scripts/output_reading.tcl $(READING_SDC) co
 		|| { tail -n 20 $(TIMING_CHECKS_DIR)/reading_$*.log; exit 1; }
 
 # scan capture mode at both corners
-# A capture miss is listed with its figure and does not fail the target, which fails only when a
-# corner cannot be timed.
+# The target fails when a corner cannot be timed or has an endpoint with negative setup or hold slack.
 capture-timing: $(TIMING_CHECKS_DIR)/capture_slow.txt $(TIMING_CHECKS_DIR)/capture_fast.txt
-	@for result in $^; do \
+	@status=0; \
+	for result in $^; do \
 	  grep '^worst' $$result; \
 	  grep '^miss' $$result | head -n 20; \
-	  grep '^CAPTURE' $$result || { echo "CAPTURE FAIL: no verdict in $$result"; exit 1; }; \
-	done
+	  verdict=$$(grep '^CAPTURE' $$result) || { echo "CAPTURE FAIL: no verdict in $$result"; status=1; continue; }; \
+	  echo "$$verdict"; \
+	  below=$$(echo "$$verdict" | sed -n 's/.*, \([0-9][0-9]*\) endpoints below 0$$/\1/p'); \
+	  if [ -z "$$below" ]; then echo "CAPTURE FAIL: unparsed verdict in $$result"; status=1; \
+	  elif [ "$$below" -ne 0 ] || grep -q '^miss' $$result; then echo "CAPTURE FAIL: $$below endpoints below 0 in $$result"; status=1; fi; \
+	done; \
+	exit $$status
+
+# the same verdict on a result with one hold miss at FF, which must fail
+capture-timing-case:
+	@if $(MAKE) --no-print-directory capture-timing TIMING_CHECKS_DIR=tests/cases/capture_miss \
+	  -o tests/cases/capture_miss/capture_slow.txt -o tests/cases/capture_miss/capture_fast.txt; then \
+	  echo "capture-timing-case: the miss was not caught"; exit 1; \
+	else \
+	  echo "capture-timing-case: the miss was caught"; \
+	fi
 
 $(TIMING_CHECKS_DIR)/capture_slow.txt: $(FLAT_RUN)/parasitics/SS.spef
 $(TIMING_CHECKS_DIR)/capture_fast.txt: $(FLAT_RUN)/parasitics/FF.spef
