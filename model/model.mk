@@ -33,3 +33,9 @@ model:
 
 	sed 's/^  plan_rules: 0;/  plan_rules: 1;/; s/^  static_words: 1;/  static_words: 0;/' $(MODEL_SRC)/nomination.m > $(MODEL_DIR)/nomination_plan_rewind.m
 	$(call model_counterexample,nomination_plan_rewind,$(MODEL_DIR)/nomination_plan_rewind.m,granted row does not hold the head)
+
+	sed 's/^  cancel_skip: 0;/  cancel_skip: 1;/; s/^  pass_limit: 2;/  pass_limit: 0;/' $(MODEL_SRC)/nomination.m > $(MODEL_DIR)/nomination_release_2.m
+	$(call model_check,nomination_release_2,$(MODEL_DIR)/nomination_release_2.m)
+
+	sed 's/^  cancel_skip: 0;/  cancel_skip: 1;/' $(MODEL_SRC)/nomination.m > $(MODEL_DIR)/nomination_cancel_skip.m
+	$(call model_counterexample,nomination_cancel_skip,$(MODEL_DIR)/nomination_cancel_skip.m,a ready queue is not passed over repeatedly)

@@ -11,6 +11,12 @@ const
   plan_rules: 0;
   static_words: 1;
 
+  -- 1 skips a cancelled queue in the cycle of the cancel, as releases 1.0 to 2.0 do
+  cancel_skip: 0;
+
+  -- static-free slots in a row that a ready queue may be passed over, 0 for no check
+  pass_limit: 2;
+
 type
   input_t: 0..inputs - 1;
   output_t: 0..outputs - 1;
@@ -32,7 +38,6 @@ type
   record_t: record
     valid: boolean;
     queue: output_t;
-    void: boolean;
     position: position_t;
   end;
 
@@ -55,6 +60,10 @@ var
   last_grant: array [output_t] of input_t;
   window: array [output_t] of array [input_t] of 0..refusal_window;
   pref: 0..1;
+
+  -- ready queue passed over
+  passed: array [input_t] of array [output_t] of boolean;
+  passes: array [input_t] of array [output_t] of 0..pass_limit;
 
 function has_queue(i: input_t; q: output_t): boolean;
 begin
@@ -89,7 +98,6 @@ procedure clear_record(var r: record_t);
 begin
   r.valid := false;
   undefine r.queue;
-  undefine r.void;
   undefine r.position;
 end;
 
@@ -119,6 +127,10 @@ begin
     clear_row(entry[i]);
     grant[i] := false;
     grant_return[i] := false;
+    for q: output_t do
+      passed[i][q] := false;
+      passes[i][q] := 0;
+    end;
   end;
   for o: output_t do
     last_grant[o] := inputs - 1;
@@ -142,6 +154,9 @@ var
   granted_now: array [input_t] of boolean;
   advance: array [output_t] of boolean;
   blocked: array [output_t] of boolean;
+  cancelled: array [output_t] of boolean;
+  next_entry: array [output_t] of count_t;
+  ready: array [output_t] of boolean;
   next_window: array [output_t] of array [input_t] of 0..refusal_window;
   nomination: row_t;
   oldest: record_t;
@@ -207,6 +222,19 @@ begin
     for q: output_t do
       advance[q] := false;
       blocked[q] := false;
+      cancelled[q] := false;
+    end;
+
+    -- slot of the last nomination, free of a static word
+    if word[i] != 1 then
+      for q: output_t do
+        if passed[i][q] & passes[i][q] < pass_limit then
+          passes[i][q] := passes[i][q] + 1;
+        end;
+      end;
+      if read[i].kind = packet then
+        passes[i][read[i].queue] := 0;
+      end;
     end;
 
     -- result of the nomination five cycles back
@@ -214,10 +242,8 @@ begin
     returned := false;
     refused := false;
     if oldest.valid then
-      if plan_rules = 1 | !oldest.void then
-        returned := grant_return[i];
-        refused := !grant_return[i];
-      end;
+      returned := grant_return[i];
+      refused := !grant_return[i];
     end;
     if grant_return[i] & !returned then
       error "grant returned for a void or missing nomination";
@@ -226,26 +252,39 @@ begin
     if refused then
       blocked[oldest.queue] := true;
     end;
+
+    -- static cancel of the previous nomination
+    -- a void record is cleared instead of flagged, because nothing reads it again and the
+    -- merged states keep the run well inside five minutes
     if cancel & plan_rules = 0 then
-      blocked[read[i].queue] := true;
+      cancelled[read[i].queue] := true;
+      clear_record(records[i][0]);
+      queues[i][read[i].queue].inflight := queues[i][read[i].queue].inflight - 1;
+    end;
+
+    -- the cancelled entry is the next one again
+    for q: output_t do
+      next_entry[q] := start[i][q].inflight - (cancelled[q] ? 1 : 0);
+      ready[q] := has_queue(i, q) & slot_idle[q] & !blocked[q] & start[i][q].count > next_entry[q];
     end;
 
     -- nomination
     found := false;
     for k := 0 to outputs - 1 do
       chosen := preferred(i, k);
-      if !found & has_queue(i, chosen) & slot_idle[chosen] & !blocked[chosen] then
-        if start[i][chosen].count > start[i][chosen].inflight then
-          found := true;
-          nomination.kind := packet;
-          nomination.queue := chosen;
-          nomination.position := start[i][chosen].inflight;
-          queues[i][chosen].inflight := queues[i][chosen].inflight + 1;
-        end;
+      if !found & ready[chosen] & !(cancel_skip = 1 & cancelled[chosen]) then
+        found := true;
+        nomination.kind := packet;
+        nomination.queue := chosen;
+        nomination.position := next_entry[chosen];
+        queues[i][chosen].inflight := queues[i][chosen].inflight + 1;
       end;
     end;
     if !found then
       clear_row(nomination);
+    end;
+    for q: output_t do
+      passed[i][q] := pass_limit > 0 & ready[q] & !found;
     end;
 
     -- grant or refusal back at the input
@@ -266,18 +305,10 @@ begin
         for a := 0 to history - 2 do
           if records[i][a].valid then
             if records[i][a].queue = oldest.queue then
-              records[i][a].void := true;
+              clear_record(records[i][a]);
             end;
           end;
         end;
-      end;
-    end;
-
-    -- static cancel of the previous nomination
-    if cancel & plan_rules = 0 then
-      if !records[i][0].void then
-        records[i][0].void := true;
-        queues[i][read[i].queue].inflight := queues[i][read[i].queue].inflight - 1;
       end;
     end;
 
@@ -288,7 +319,6 @@ begin
     if found then
       records[i][0].valid := true;
       records[i][0].queue := nomination.queue;
-      records[i][0].void := false;
       if plan_rules = 1 then
         records[i][0].position := nomination.position;
       else
@@ -342,6 +372,9 @@ invariant "no more nominated than queued"
   forall i: input_t do forall q: output_t do
     queues[i][q].granted <= queues[i][q].inflight & queues[i][q].inflight <= queues[i][q].count
   end end;
+
+invariant "a ready queue is not passed over repeatedly"
+  pass_limit = 0 | forall i: input_t do forall q: output_t do passes[i][q] < pass_limit end end;
 
 liveness "every queue can drain"
   forall i: input_t do forall q: output_t do queues[i][q].count = 0 end end;
