@@ -34,7 +34,7 @@ views.
 Clocks
 ------
 
-The chip supplies ``clk`` at 1.4 GHz and ``pclk`` at 100 MHz, asynchronous to each other, and runs both at 10 ns in
+The chip supplies ``clk`` at 1.4 GHz (1.5625 GHz for release 3.0) and ``pclk`` at 100 MHz, asynchronous to each other, and runs both at 10 ns in
 scan shift. The block generates and divides no clock. ``clk`` enters at the north middle pin and its tree spans the
 block. The ``pclk`` tree stays at the west end.
 
@@ -95,10 +95,12 @@ ports                              clock       ``func``                         
 ``link12_*`` to ``link15_*``       ``clk``     320 ps                                320 ps
 ``step_sync``                      ``clk``     320 ps                                320 ps
 ``apb_*``                          ``pclk``    4 ns                                  4 ns
-``scan_in``, ``scan_out`` 0 to 14  ``clk``     71.4 ps (a tenth of the period)       1 ns
+``scan_in``, ``scan_out`` 0 to 14  ``clk``     a tenth of the period, 64 ps          1 ns
+                                               (71.4 ps before release 3.0)
 ``scan_in``, ``scan_out`` 15       ``pclk``    1 ns                                  1 ns
-``rst_n``, ``presetn``             own domain  asynchronous, at most 714 ps to the   1 ns, synchronizers bypassed
-                                               synchronizer, no hold check
+``rst_n``, ``presetn``             own domain  asynchronous, no hold check, at most  1 ns, synchronizers bypassed
+                                               640 ps to the synchronizer
+                                               (714 ps before release 3.0)
 ``scan_en``, ``test_mode``         static      0                                     1
 ================================== =========== ===================================== =================================
 
@@ -150,9 +152,10 @@ asserted alone, and the switch keeps forwarding with its last settings.
 The interface specification (Luing-NTS ports and registers), section Resets and acceptance edges, gives the rule. Each
 reset must stay low for at least 8 rising edges of ``pclk`` and 16 rising edges of ``clk``. With ``test_mode`` at 0, let
 a be the first ``clk`` edge at which ``rst_n`` is sampled low and r the first at which it is sampled high again. The tx
-registers send idle words and no tx credit from edge a+6 to edge r+5. Rx words, rx credits and ``step_sync`` sampled
-from a+1 to r+5 have no effect, and those sampled at r+6 and later are accepted. The same section gives the edges of
-the APB side for both resets.
+registers send idle words and no tx credit from edge a+6 to edge r+5. Rx words and rx credits sampled from a+1 to a+5
+are taken as in normal operation until the reset clears them at edge a+6, so they can change the tx credit loaded at
+a+5. ``step_sync`` sampled from a+1 to r+5, and rx words and rx credits sampled from a+6 to r+5, have no effect. All
+three are accepted from r+6 on. The same section gives the edges of the APB side for both resets.
 
 Scan
 ----
@@ -180,8 +183,11 @@ pin           ``func``     ``shift``
 ============= ============ ===========
 
 In shift every clock gate passes the clock through its test enable, and the reset synchronizers are bypassed, so the
-tester drives ``rst_n`` and ``presetn`` in step with the shift clocks within the 1 ns budget. Only the functional and
-the shift mode are signed off. Capture, with ``scan_en`` at 0 and ``test_mode`` at 1, has not been timed.
+tester drives ``rst_n`` and ``presetn`` in step with the shift clocks within the 1 ns budget. The sign-off command
+times the functional and the shift mode only. Capture, with ``scan_en`` at 0 and ``test_mode`` at 1, is timed by the
+capture check, ``make capture-timing``, at SS and FF on each release's sign-off layout with both clocks at 10 ns and
+the shift mode's port budgets. The specification gives its results (Luing-NTS specification, section Scan and clock
+gating).
 
 Power and IR drop
 -----------------

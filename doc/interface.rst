@@ -70,12 +70,12 @@ minimum delays are 0, and every port is driven by ``BUFx2_ASAP7_75t_L`` and load
      - in
      - 1
      - 
-     - 714 ps in ``func``, 10 ns in ``shift``
+     - 640 ps in ``func`` (714 ps before release 3.0), 10 ns in ``shift``
    * - ``rst_n``
      - in
      - 1
      - asynchronous
-     - bounded at 714 ps to its synchronizer
+     - bounded at 640 ps to its synchronizer (714 ps before release 3.0)
    * - ``step_sync``
      - in
      - 1
@@ -90,7 +90,7 @@ minimum delays are 0, and every port is driven by ``BUFx2_ASAP7_75t_L`` and load
      - in
      - 1
      - asynchronous
-     - bounded at 714 ps to its synchronizer
+     - bounded at 640 ps to its synchronizer (714 ps before release 3.0)
    * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
      - in
      - 1
@@ -210,10 +210,11 @@ A write of TABLE_CMD with [31] at 1 writes {TABLE_DATA1, TABLE_DATA0} to word w 
 0 it reads that word into TABLE_DATA1 and TABLE_DATA0. The access completes after the SRAM operation. The slot tables
 have no reset and keep their contents through both resets. STEP_COUNT wraps at 2^32.
 
-ID exists from release 1.1. Its bits [7:4] hold the major and [3:0] the minor revision, so it reads 0x11 in [7:0]
-for release 1.1, 0x12 for release 1.2 and 0x20 for release 2.0, [12:8] hold the interchange depth ``TSI_DEPTH`` (4 to 20), and [31:13] read 0. Its value is fixed
-by the layout and no reset changes it. In release 1.0, 0x018 is outside the register map. Software reads ID before
-it loads slot tables, because the hold indexes of a table must stay below the depth.
+ID exists from release 1.1. Its bits [7:4] hold the major and [3:0] the minor revision, so it reads 0x11 in [7:0] for
+release 1.1, 0x12 for release 1.2, 0x20 for release 2.0 and 0x30 for release 3.0, [12:8] hold the interchange depth
+``TSI_DEPTH`` (4 to 20), and [31:13] read 0. Its value is fixed by the layout and no reset changes it. In release 1.0,
+0x018 is outside the register map. Software reads ID before it loads slot tables, because the hold indexes of a table
+must stay below the depth.
 
 Every access holds ``apb_pready`` low while its request goes to the ``clk`` domain and its acknowledge returns, and the
 number of wait states is not fixed. ``apb_prdata`` is defined only in the cycle that ends a read without error. An
@@ -243,22 +244,28 @@ is sampled high again.
      - normal operation, so a static word with hold 0 sampled at edge a or earlier can still leave
    * - tx registers loaded at a+6 to r+5
      - idle words, and no tx credit
-   * - rx words, rx credits and ``step_sync`` sampled at a+1 to r+5
+   * - rx words and rx credits sampled at a+1 to a+5
+     - taken as in normal operation until the reset clears them at edge a+6, so they can change the tx credit loaded
+       at a+5
+   * - ``step_sync`` sampled at a+1 to r+5, and rx words and rx credits sampled at a+6 to r+5
      - no effect
    * - rx words, rx credits and ``step_sync`` sampled at r+6 and later
      - accepted, from the reset state (queues empty, counters 8, run 0, step length 1024, status, error bits and
        STEP_COUNT 0, interchange invalid, counter waiting)
-   * - APB transfer whose access phase or wait overlaps the ``pclk`` copy of ``rst_n``
+   * - APB transfer whose access phase or wait overlaps the ``pclk`` copy of the ``clk`` reset
      - ends with ``apb_pslverr``, and a request already sent to the ``clk`` side is dropped and never performed after
        release
 
-The ``pclk`` copy of ``rst_n`` is a two-flop synchronizer, so it shows the reset from the second or third ``pclk`` edge
-after ``rst_n`` falls until the second or third after it rises. A transfer whose setup phase is sampled at the third
-``pclk`` edge after ``rst_n`` rises, or later, is served. Within one edge of either boundary a transfer may be served or
-may end with ``apb_pslverr``, but it never hangs. A read that ends without ``apb_pslverr`` returns the value that
-the register held at the ``clk`` edge that accepted the request, also when ``rst_n`` falls before the ``pclk`` side loads
-the result. Release 1.0 misses this rule, because its response registers are cleared by ``rst_n`` (see the README). A table write whose SRAM write was done before the reset reached the
-``pclk`` side may still end with ``apb_pslverr``, so software reloads a table whose write overlapped a reset.
+The ``pclk`` copy is a two-flop synchronizer on the reset of the ``clk`` domain, which the ``clk`` units see in cycles
+a+5 to r+4. While a ``pclk`` period is longer than six ``clk`` periods, as at the rated clocks, the copy shows the reset
+from the second or third ``pclk`` edge after ``rst_n`` falls until the second or third after it rises, and a transfer
+whose setup phase is sampled at the third ``pclk`` edge after ``rst_n`` rises, or later, is served. With a faster
+``pclk`` these ``pclk`` edges count from ``clk`` edges a+5 and r+5. Within one edge of either boundary a transfer may be
+served or may end with ``apb_pslverr``, but it never hangs. A read that ends without ``apb_pslverr`` returns the value
+that the register held at the ``clk`` edge that accepted the request, also when ``rst_n`` falls before the ``pclk`` side
+loads the result. Release 1.0 misses this rule, because its response registers are cleared by ``rst_n`` (see the
+README). A table write whose SRAM write was done before the reset reached the ``pclk`` side may still end with
+``apb_pslverr``, so software reloads a table whose write overlapped a reset.
 
 Let b be the first ``pclk`` edge at which ``presetn`` is sampled low and p the first at which it is sampled high again.
 Every transfer whose setup phase is sampled from b+3 up to p+2 ends in its first access cycle (``apb_pready`` 1) with

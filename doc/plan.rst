@@ -160,8 +160,10 @@ Nomination
 In each cycle t an input can nominate one queue. It searches the queues in the order port XOR pref_count XOR k, for k =
 0 to 15, and takes the first eligible one. For a fixed k this order is a permutation of the outputs over the inputs, so
 under full load the inputs nominate distinct outputs, also when inputs 0 to 7 send static words to outputs 8 to 15 in
-every slot. pref_count is a 4-bit count common to every input that increments every cycle. For the nomination whose
-arbitration is in slot 0 it is loaded with the low four bits of STEP_COUNT for that step. The preference phase therefore
+every slot. pref_count is a 4-bit count common to every input that increments every cycle. For the nomination for
+slot 0 of a step, made six cycles before that slot, it holds the low four bits of STEP_COUNT with that step's sync
+counted, which are 1, 2 and 3 for the first three steps after ``rst_n``. After ``rst_n`` it is 0 for the nomination of
+cycle r+6 (section Resets) and steps by one each cycle until the first load. The preference phase therefore
 moves by one every step, and every input prefers every output in every slot position within 16 steps, even under a
 periodic schedule.
 
@@ -246,7 +248,7 @@ uses the two data registers, and completes after the SRAM operation.
 
 The crossings are the request, the held address and data, the acknowledge, the read data returned with it, the ``pclk``
 copy of the ``clk`` reset, and the two reset pins into their synchronizers. Every crossing is bounded by a maximum delay
-of one ``clk`` period (714 ps) without clock latency, and its hold check is false. The held address and data are loaded
+of one ``clk`` period (714 ps, 640 ps in release 3.0) without clock latency, and its hold check is false. The held address and data are loaded
 no later than the request rises, and the request needs two ``clk`` edges to pass its synchronizer, so a bound of one
 period on them is enough.
 
@@ -272,10 +274,11 @@ from edge r+6. On the ``pclk`` side, the first transfer served after ``presetn``
 phase is sampled at the third ``pclk`` edge after the first edge that samples ``presetn`` high. The interface
 specification gives every one of these edges with its outcome.
 
-The ``pclk`` side holds a two-flop copy of the ``clk`` reset. A transfer ends with ``apb_pslverr`` when that copy shows
-reset during its access phase or while it waits, and a request already sent to the ``clk`` side is then dropped. The
-``clk`` side accepts only a request that it has seen low after its own reset, so a dropped request is never performed
-after release. The error window is therefore defined in ``pclk`` edges by the copy, not by the pin.
+The ``pclk`` side holds a two-flop copy of the ``clk`` domain's reset, which the ``clk`` units see in cycles a+5 to r+4.
+A transfer ends with ``apb_pslverr`` when that copy shows reset during its access phase or while it waits, and a request
+already sent to the ``clk`` side is then dropped. The ``clk`` side accepts only a request that it has seen low after its
+own reset, so a dropped request is never performed after release. The error window is therefore defined in ``pclk``
+edges by the copy, not by the pin.
 
 Each reset must stay low for at least 8 rising edges of ``pclk`` and 16 rising edges of ``clk``.
 
