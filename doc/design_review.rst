@@ -91,10 +91,12 @@ testbench, and ``make model`` runs the Murphi models (``model/credit.m`` and ``m
      - high
      - A static word cancelled the first of two nominations of one queue. The core had refused nothing, so it granted the
        second, and the head moved past the first flit, which was lost while the second could be sent again.
-     - On cancel the input makes the nomination void, takes one off the in-flight count and skips that queue for one
-       cycle, so no later nomination of the queue exists.
+     - On cancel the input makes the nomination void and takes one off the in-flight count. The cancelled nomination
+       is the youngest of its queue, so no later nomination of the queue exists. From release 3.0 the queue stays
+       eligible in the cycle of the cancel and nominates the cancelled entry again. Releases 1.0 to 2.0 skip the queue
+       for that cycle, which stops a backlogged flow whose free slots each follow a cancelled one.
      - ``test=packet_cases`` (static cancels in random traffic and one to four cycles after a nomination),
-       ``make model``
+       ``test=cancel_backlog`` (release 3.0), ``make model``
    * - S2
      - high
      - Two nominations of one queue were refused. The first rewound the pointer, the queue was not nominated at once,

@@ -295,7 +295,8 @@ Requests that meet
        refused, then rewinds to the refused flit.
    * - static word and a nomination on one row (review finding R2)
      - The static word takes the row. The nomination of the cycle before the static word entered stage 1 is void, and
-       it gives no grant, no tx credit and no packet on any tx pin. Its flit is nominated again later, in order.
+       it gives no grant, no tx credit and no packet on any tx pin. Its flit is nominated again, in order, from the
+       cycle in which the static word is in stage 1 on (from the next cycle on in releases 1.0 to 2.0).
    * - flit for a full queue
      - The flit is dropped and DROP_ERR[i] is set, also when a grant frees an entry of that queue in the same cycle.
        No credit is sent for it.

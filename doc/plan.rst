@@ -190,9 +190,16 @@ Cancel, refusal and rewind
 
 A static word in stage 1 during cycle t+1 takes the row at edge t+2 and cancels the nomination of cycle t. The row's
 nomination bit is clear whenever it holds a static word, and the arbiters grant only rows of packet type. In cycle t+1
-the input marks the cancelled nomination void, decrements the queue's in-flight count and does not nominate that queue.
-The cancelled nomination was the youngest of its queue, so the next entry to nominate is the cancelled one and no later
-nomination of that queue can overtake it.
+the input marks the cancelled nomination void and decrements the queue's in-flight count. The cancelled nomination was
+the youngest of its queue, so the next entry to nominate is the cancelled one and no later nomination of that queue can
+overtake it. The queue therefore stays eligible in cycle t+1, with its in-flight count taken as already decremented,
+and when it is nominated it nominates the cancelled entry again.
+
+Releases 1.0 to 2.0 do not nominate the cancelled queue in cycle t+1. That stops a flow with a backlog for good when
+every slot that is idle at its output and free of static words at its input directly follows a slot that is idle at
+the output and carries a static word of the input: each nomination for the free slot falls in the cycle of a cancel.
+With STEP_LEN 2, a static word of the input in slot 0 and the output idle in both slots, one flit leaves in 600 cycles
+once the queue is full (``test=cancel_backlog``, on release 3.0's RTL before this rule).
 
 A nomination that the core does not grant is refused. In cycle t+5 the returned result of nomination t is used only when
 its record is valid and not void. A grant advances the head and decrements the count and the in-flight count, and the
@@ -323,7 +330,8 @@ Clock gates enable the interchange words, the queue pointers, the slot entry reg
 In capture, ``scan_en`` is 0 and ``test_mode`` is 1. Every flip-flop takes its functional input, the clock gates follow
 their functional enables, and ``rst_n`` and ``presetn`` bypass the reset synchronizers. Functional timing never selects
 the bypass and shift timing holds every clock gate open, so capture is timed on its own by ``make capture-timing``, with
-both clocks at 10 ns and the shift mode's port budgets, at SS and FF on a sign-off run's layout and extraction. No mode
+both clocks at 10 ns and the shift mode's port budgets, at SS and FF on a sign-off run's layout and extraction. It
+fails when either corner has an endpoint with negative setup or hold slack. No mode
 times the clock-domain crossings for hold, so a capture that pulses both clocks must mask what the synchronizers' first
 stages and the held APB request and response registers capture. On release 1.0 capture gave setup +109.1 ps at SS and
 hold +2.6 ps at FF (``presetn`` through the bypass), equal to the shift mode's figures within 0.1 ps. On release 1.1 (run
@@ -596,21 +604,31 @@ figure                           run                   bound
 The link credit protocol and the nomination and grant pipeline are model-checked in Murphi (``make model``, outside CI)
 at the smallest size at which two inputs collide on one output. The credit model checks that a counter plus the flits
 and credits in flight plus the receiver's occupancy equals the queue capacity, and that a reset of one end alone breaks
-it. The nomination model checks that every flit leaves once and in order under static cancel, refusal and rewind, and
-that every queue can still empty from every reachable state. Each model is also run with the rules that the plan had
-before the second review, and those runs must fail with the expected message.
+it. The nomination model checks that every flit leaves once and in order under static cancel, refusal and rewind, that
+every queue can still empty from every reachable state, and that a queue is not passed over in two slots in a row that
+are free of static words, in which it had a flit to nominate, an idle slot and no refusal, while the input nominated
+nothing. Each model is also run with the rules that the plan had before the second review, and the nomination model
+with the skip after a cancel of releases 1.0 to 2.0. Those runs must fail with the expected message, except the
+skip rule without the new check, which must pass.
 
 ======================================= ========== ======= =======================================================
-run                                     states     time    result
+run (``make model THREADS=1``)          states     time    result
 ======================================= ========== ======= =======================================================
 credit, common reset window             18,266     < 1 s   no error, no deadlock
-nomination, rules of this specification 1,022,061  about   no error, liveness holds
-                                                   4 min
-credit, reset of one end alone          457        < 1 s   credits are not conserved (expected)
-nomination, no cancel of later          52,477     1 s     a granted row does not hold its queue's head (expected)
+nomination, rules of this specification 334,004    116 s   no error, liveness holds
+credit, reset of one end alone          72         < 1 s   credits are not conserved (expected)
+nomination, no cancel of later          34,648     1 s     a granted row does not hold its queue's head (expected)
 nominations
-nomination, rewind on every refusal     156,482    6 s     a granted row does not hold its queue's head (expected)
+nomination, rewind on every refusal     169,669    11 s    a granted row does not hold its queue's head (expected)
+nomination, skip after a cancel         367,696    129 s   no error, liveness holds
+(releases 1.0 to 2.0), without the
+passed-over check
+nomination, skip after a cancel         21,928     < 1 s   a ready queue is passed over repeatedly (expected)
+(releases 1.0 to 2.0)
 ======================================= ========== ======= =======================================================
+
+A record that is cancelled or voided by a refusal is cleared in the model rather than marked void, since nothing reads
+it again. With more than one thread the count of states at the first error varies from run to run.
 
 The nomination model was cut down to stay under five minutes. It has two inputs and two outputs, with input 1 holding
 only queue 0, queues of two entries and at most two arrivals per queue, static words at input 0 only, output 0 idle in
@@ -618,14 +636,18 @@ every slot and only output 1's idle bit free, credit limited on output 0 alone, 
 every cycle without the load at slot 0. The column, tx stage, route shift, tx credit and full-queue drop are not
 modelled, and a grant counts as the departure. Its liveness property shows that the queues can always still empty, which
 is weaker than showing that a flit with credit and idle slots is eventually granted under fair conditions, and it was not
-seen to fail on a planted fault. The credit model covers one direction of one link with two queues of capacity two, a
+seen to fail on a planted fault; it holds under the skip after a cancel too. The passed-over check is a bounded safety
+property. It leaves out credit, since an input nominates without it, and slots that another queue of the same input
+takes, because the one-bit preference is never reloaded, so it cannot show that a flow keeps its share against other
+queues. The credit model covers one direction of one link with two queues of capacity two, a
 wire of up to four words each way, untimed, with at most two reset windows, and takes the minimum reset length as
 release only when nothing is in flight on the link.
 
 The models fixed these rules, which the RTL follows. Only a refusal by credit or round robin opens a refusal window. A
 refusal and a static cancel of one queue in one cycle leave its in-flight count at 0, because the cancelled record is
 already void. A grant return and a static cancel of one queue in one cycle both decrement it. Eligibility and the
-nominated entry use the values at the start of the cycle.
+nominated entry use the values at the start of the cycle, with the in-flight count of a queue cancelled in that cycle
+taken one lower.
 
 RTL freeze
 ----------
@@ -998,8 +1020,10 @@ Release 3.0
 
 Release 3.0 is the 1.5625 GHz speed grade of release 2.0: the chip's faster bin runs its inter-chip lanes at 50 Gb/s,
 which in 32-bit words is a ``clk`` period of 640 ps against 714 ps. It is a new implementation with a full new mask
-set. Function, cycle counts, ports, outline, macro places, pin places and the SRAM clock gating are release 2.0's, so
-both bins share the chip floorplan and its software, and the ID register reads revision 0x30. The static latency stays
+set. Cycle counts, ports, outline, macro places, pin places and the SRAM clock gating are release 2.0's, so both bins
+share the chip floorplan and its software, and the ID register reads revision 0x30. The function is release 2.0's but
+for one rule: a queue whose nomination a static word cancels is nominated again in the cycle of the cancel, where
+release 2.0 skips it (section Cancel, refusal and rewind). The static latency stays
 6 cycles pin to pin and the idle test and grant one cycle per output. The port budgets stay 250 and 320 ps, since they
 are the delay outside the block at SS, which a faster clock does not shorten.
 
@@ -1060,6 +1084,9 @@ one-hot record 4 (``result_queue``)     loaded from a decode of record 3, with `
                                         the queue compares out of the granted and refused masks
 one-hot record 0 (``nominated``)        the previous nomination, so a cancel is the static-word test ANDed with it
 ``credit_queue`` register               ``tx_credit``'s queue field, loaded with ``grant`` and zero otherwise
+cancel and nomination in one cycle      a cancelled queue stays eligible and nominates the cancelled entry again
+                                        (section Cancel, refusal and rewind); the entry is the next entry less the
+                                        cancel, from registers alone
 ======================================= =============================================================================
 
 A trial synthesis of the input unit alone at a free period, with the cancel mask registered straight from the rx
@@ -1072,7 +1099,8 @@ the loop gained: the worst core paths read -25 ps at placement and -4.7 ps after
 without it, and global routing overflowed once the port registers stood at their pins. The credit loop is closed by
 placement and repair instead (section Physical).
 
-Two findings on release 2.0's RTL are corrected here. The interface specification gives zero queue bits on a credit
+Three faults of release 2.0's RTL are corrected here. The skip after a cancel is the first (section Cancel,
+refusal and rewind). The interface specification gives zero queue bits on a credit
 bus whose valid bit is 0, but release 2.0's ``tx_credit`` carried the last nominated queue there, and the new
 ``credit_queue`` register fixes it. The assertions in the SRAM wrappers compared a macro enable with the gate's
 enable, one net, and could never fail. Each wrapper now counts the rising edges at the macro's own clock pins and
