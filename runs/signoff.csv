@@ -77,23 +77,25 @@ nts_revision_1_2,setup_slack_ns,0.02215
 nts_revision_1_2,synth_cells,84437
 nts_revision_1_2,timed_endpoints,103056
 nts_revision_1_2,wire_length_um,1.10239e+06
-nts_speed_grade,bench_packet_fill_pct,84.618
+nts_speed_grade,bench_flits_after_stall,297
+nts_speed_grade,bench_flits_before_stall,200
+nts_speed_grade,bench_packet_fill_pct,86.257
 nts_speed_grade,bench_packet_flow_words_per_cycle,1
 nts_speed_grade,bench_port_words_per_cycle,1
 nts_speed_grade,bench_reset_read_offsets,282
 nts_speed_grade,bench_reset_read_wrong_values,0
 nts_speed_grade,bench_static_latency_cycles,6
 nts_speed_grade,bench_static_moved_words,0
-nts_speed_grade,cell_area_um2,19863.3
+nts_speed_grade,cell_area_um2,19286.8
 nts_speed_grade,core_area_um2,56453.8
 nts_speed_grade,die_area_um2,59038.5
 nts_speed_grade,excepted_endpoints,800
 nts_speed_grade,exceptions,14
-nts_speed_grade,hold_slack_ns,0.006543
+nts_speed_grade,hold_slack_ns,0.006567
 nts_speed_grade,max_delays_ns,0.64
 nts_speed_grade,period_ns,0.64
-nts_speed_grade,power_mw,275.349
-nts_speed_grade,setup_slack_ns,0.014255
-nts_speed_grade,synth_cells,90917
+nts_speed_grade,power_mw,272.001
+nts_speed_grade,setup_slack_ns,0.003418
+nts_speed_grade,synth_cells,91685
 nts_speed_grade,timed_endpoints,106418
-nts_speed_grade,wire_length_um,1.1878e+06
+nts_speed_grade,wire_length_um,1.24407e+06
