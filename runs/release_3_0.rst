@@ -4,7 +4,9 @@ Release 3.0
 Release 3.0 is the 1.5625 GHz speed grade of release 2.0: ``clk`` at 640 ps with release 2.0's function, cycle
 counts, ports, outline, macro and pin places and SRAM clock gating, revision 0x30. Run 23 is the baseline, release
 2.0's layout under release 3.0's limits and constraints. The working builds below chose the design, and runs 24 and
-25 are release 3.0's sign-off runs from one clean checkout on an empty build.
+25 signed off the first release 3.0 layout, each from a clean checkout on an empty build. That layout's input unit
+skips a queue in the cycle in which a static word cancels its nomination, which stops a backlogged flow for good;
+runs 26 and 27 sign off the layout of the mended RTL (section Cancel repair).
 
 ===== ================================================= ============================= ===========================
 run   command                                           time (eight threads)          verdict
@@ -18,6 +20,13 @@ run   command                                           time (eight threads)    
 25    ``make signoff THREADS=8 SIGNOFF_JOBS=8``         sign-off 92 min, 19:07 to     SIGNOFF PASS, 31 passed,
       ``SIGNOFF_FLAGS=--release``, second clean         20:33 UTC; 131 min in all     nothing open, record
       checkout at fe1ec1b, empty build                                                compared; every own check
+                                                                                      passed, exit 0
+26    ``make signoff THREADS=8 SIGNOFF_JOBS=8``         116 min, 07:30 to 09:27 UTC   SIGNOFF PASS, 30 passed,
+      ``SIGNOFF_FLAGS=--record``, clean checkout at     (sign-off 70 min)             record written; every own
+      e8df74e, empty build                                                            check passed, exit 0
+27    ``make signoff THREADS=8 SIGNOFF_JOBS=8``         116 min, 08:51 to 10:47 UTC   SIGNOFF PASS, 31 passed,
+      ``SIGNOFF_FLAGS=--release``, second clean         (sign-off 71 min)             nothing open, record
+      checkout at 0236bd8, empty build                                                compared; every own check
                                                                                       passed, exit 0
 ===== ================================================= ============================= ===========================
 
@@ -200,25 +209,161 @@ whole run   3.25%              57.64% (19.91,     52.60% (12.01,
 
 The read clocks pass every edge of the window at full offered load, as in release 2.0.
 
+Cancel repair
+-------------
+
+Cause
+~~~~~
+
+In the cycle in which a static word in stage 1 cancels an input's nomination of the cycle before, the input of
+releases 1.0 to 2.0, and of release 3.0 as signed off at fe1ec1b, did not nominate the cancelled queue. With STEP_LEN
+2, one output capturing input 4's static word in slot 0, input 4 sending flits to output 12 in every other cycle and
+output 12 idle in both slots, a flow without backlog runs at one flit a step, because each new flit first becomes
+eligible in a cycle that nominates for slot 1. Once output 12 holds its credits for 100 cycles the queue fills, and
+from then on it is eligible in every cycle: its nomination for slot 0 is cancelled, the cycle of the cancel, whose
+nomination is for slot 1, skips it, and the next cycle nominates for slot 0 again. One flit left in the 600 cycles
+after the credits returned.
+
+Fix
+~~~
+
+The cancelled nomination is the youngest of its queue, so in the cycle of the cancel the queue stays eligible with its
+in-flight count taken as already decremented, and nominates the cancelled entry again (``speed_grade/rtl.patch``,
+``nts_input``: eligibility takes ``pending | cancel_queue``, the read entry is the next entry less the cancel, from
+registers, and the in-flight, next-entry and pending updates cover a queue cancelled and nominated in one cycle).
+The testbench's reference model follows the same rule, and ``test=cancel_backlog`` (sign-off's bench list) counts the
+flits after the stall against one a step less ten steps. The lockstep bench's reference is release 2.0's unit with the
+same rule (``tests/cases/input_lockstep/renominate_2.0.patch``). The nomination model takes the new rule, keeps the skip
+as a variant, and gained a bounded check that a ready queue is not passed over in two static-free slots in a row,
+which the skip fails.
+
+========================================== ======================= =======================
+``test=cancel_backlog`` (seed 1)           release 3.0 at fe1ec1b  mended RTL
+========================================== ======================= =======================
+flits in 400 cycles before the stall       200                     200
+queue full at the end of the stall         yes                     yes
+flits in 600 cycles after the stall        1 (BENCH FAIL)          297 (bound 290)
+========================================== ======================= =======================
+
+The old RTL also fails 6 other runs of the bench list under the new model (workload, packet_cases, static_cases,
+step_sync, reset_switch and reset_apb), since the model predicts every row and tx credit from the rule; with the old
+model only the new bound fails. The figures are the same at ``TSI_DEPTH`` 4 and 20.
+
+Layout
+~~~~~~
+
+The mended RTL synthesizes to 91,685 cells (90,917 before) and went through release 3.0's flow unchanged, in one
+build, at eight threads. Placement alone moves the core paths by tens of picoseconds between netlists: this build read
+-30.2 ps at placement (-13.3 ps for fe1ec1b's netlist in the same flow), -6.2 ps at global route and +3.4 ps at the
+end on OpenROAD's extraction. Sign-off's slack check on that layout read the same +3.4 ps, so no second build was
+made. Its DEF (MD5 a45b9f25c7f278b57ddb25c284745a99) was rebuilt the same from synthesis in the working build and in
+runs 26 and 27.
+
+Sign-off's worst setup at SS of each path class:
+
+=========================== ================= =================
+class                       run 24 (fe1ec1b)  run 26
+=========================== ================= =================
+queue SRAM read address     +15.3             +7.2
+credit counters and flags   +27.4             +3.4
+column words and sources    +27.4             +3.4
+blocked flags               +38.1             +11.4
+arbiters                    +44.2             +15.8
+rx inputs                   +14.3             +36.8
+port outputs (tx)           +101.3            +110.6
+=========================== ================= =================
+
+The read address, which the cancel already fed, keeps +7.2 ps at 640 ps; its worst path starts at ``rx_type`` of
+input 8, the static word test. The worst paths of the design are the credit loop and the column words from
+``entry_next_hop``, both untouched by the change, at +3.4 ps.
+
+======================== ===================== =====================
+figure                   run 24 (fe1ec1b)      run 26
+======================== ===================== =====================
+setup, worst (ps)        +14.3                 +3.4
+hold, worst (ps)         +6.5                  +6.6
+power over the window    275.35 mW             272.00 mW
+macros                   195.80                196.53
+clock tree               18.74                 13.88
+flip-flops               31.89                 31.79
+combinational            28.92                 29.81
+leakage                  4.65                  4.63
+static IR drop           1.63% (11.4 mV)       1.65% (11.6 mV)
+cells in the layout      131,208               128,967
+cell area (um2)          19,863.3              19,286.8
+SLVT share               21.0%                 21.8%
+packet fill              84.6%                 86.3%
+======================== ===================== =====================
+
+Runs 26 and 27
+~~~~~~~~~~~~~~
+
+Run 26 built release 3.0's synthesis, layout and views from a clean checkout of e8df74e on an empty build in 6
+minutes, to the working build's DEF and the committed views, and ended in SIGNOFF PASS with 30 checks passed. It wrote
+22 record figures to ``runs/signoff.csv`` (committed as 0236bd8; excerpt ``runs/signoff/run26.rst``), among them
+``test=cancel_backlog``'s 200 and 297 flits. The audit of the constraints, the longest part, took 46 minutes. The own
+checks then passed: the empty queue bench at three depths and its four mutants, the credit monitor, the lockstep bench
+(5 seeds of 100,000 cycles against release 2.0's unit with the same rule, its broken copy caught at cycle 32),
+scan-shift, xcheck, check-layout (SLVT 21.8%, 216 spare groups, insertion 338.7 ps, port skew 14.3 ps), port hold on
+sign-off's extraction (clk 16.5 ps against 8.6 ps, pclk 23.6 against 4.0 ps), output reading (all 17 groups meet
+with the opposite reference), capture timing (setup +86.7 ps at SS, hold +6.6 ps at FF, 0 endpoints below 0), the
+read-back of the views (every group within 2.3 ps), the abstract against release 2.0's and the SRAM clock duty of
+both layouts. ``make layout-md5`` rebuilt releases 1.0 to 2.0 to their MD5s, and ``make signoff`` exited 0 after 116
+minutes. Sign-off's mutant draw leaves the same control survivor as before (input 2's read clock enable stuck at 1).
+The input unit's mutants were drawn by sign-off; none was written for the new rule's terms, and ``test=cancel_backlog``
+was seen failing only on the RTL before the mend.
+
+Run 27 ran ``make signoff`` with ``--release`` from a second clean checkout on an empty build, at commit 0236bd8,
+whose only change since e8df74e is run 26's record. Started while run 26's own checks were still running, it
+rebuilt the same DEF (a45b9f25...) and views, and ended in SIGNOFF PASS with 31 checks passed and nothing open, the
+record compared with run 26's (``runs/signoff/run27.rst``, equal to run 26's excerpt but for its title and the record
+row). Every own check then passed with run 26's figures, ``make layout-md5`` rebuilt releases 1.0 to 2.0 to their
+MD5s in the new build, and ``make signoff`` exited 0 after 116 minutes. Release 3.0 is commit 0236bd8.
+
+Capture check
+~~~~~~~~~~~~~
+
+``make capture-timing`` wrote every capture endpoint below 0 as a miss and its count in the verdict line, but failed
+only when that line was missing, so a capture miss could not fail ``make signoff``. It now fails on any endpoint below
+0 at either corner, on a missing verdict and on an unparsed one. ``make capture-timing-case`` feeds it
+``tests/cases/capture_miss`` (one hold miss of -20.0 ps at FF) and passes only when it fails: "CAPTURE FAIL: 1
+endpoints below 0 in tests/cases/capture_miss/capture_fast.txt". The same files without the miss pass.
+
+Sample fix
+~~~~~~~~~~
+
+``make speed-grade-sample-fix`` runs on fe1ec1b's layout (rebuilt from b40a974 to MD5 d3cc31b3..., the same
+figures as before: 18.45 um added, read path 314.45 to 289.88 ps, design +6.47 ps in the flow's own extraction,
+PASS). On the mended layout the same script takes ``spare_29_2``, 5.2 um away, adds 6.88 um of wire with no router
+or antenna violation, and the bit's read path goes from 363.21 to 345.11 ps at SS, but its design-wide check fails,
+because the flow's own extraction reads the design at -16.79 ps before any change, where sign-off's reads +3.4 ps. The
+script was not changed, so release 3.0's sample fix stands as timed on fe1ec1b's layout.
+
 Open and unchecked
 ------------------
 
 - The sample metal-only fix of release 1.1 refuses both sync status bits of release 3.0's netlist, whose nets feed the
   read path and other logic through one gate, so ``make speed-grade-sample-fix`` takes the drop error bit of port 0.
-  On the release layout, in the flow's own extraction, it reads that bit inverted through ``spare_36_2``, 9.0 um
+  On fe1ec1b's layout, in the flow's own extraction, it reads that bit inverted through ``spare_36_2``, 9.0 um
   away, with 18.5 um of wire added, no router or antenna violation and no base-layer change, and the bit's read path
-  at SS goes from +314.5 to +289.9 ps. The sample stands in the APB block at the west end, where slack is wide; no
+  at SS goes from +314.5 to +289.9 ps. On the mended layout it fails its design-wide check in the flow's own
+  extraction (section Cancel repair), so no sample fix was timed on the signed-off layout of runs 26 and 27. The sample stands in the APB block at the west end, where slack is wide; no
   fix was timed at a port register or SRAM input, where the closed slack is a few picoseconds.
 - The power figure of the working build (269.68 mW) is the sum of the power check's instance table and the 80 mW of
   fixed macro figures; its check was stopped before its report was written.
 - Sign-off's mutant draw leaves one control survivor, as in release 2.0: input 2's read clock enable stuck at 1,
   which no functional test can see. ``make empty-queue`` catches the same mutation by counting the read clock's
   edges in idle windows, but the sign-off's draw does not run that bench.
-- The credit loop keeps release 2.0's RTL and closes at +27.4 ps by placement and repair, where the plan wanted it
-  closed in the RTL (specification, section Release 3.0, RTL changes).
-- The flow does not steer the SRAM inputs' hold buffers: 6 of the 112 read address pins and 11 of the 16 read enables
-  take a hold buffer on the segment that the setup path shares (release 2.0's layout: 13 and 3). The read address
-  keeps +15.3 ps with them.
-- The rx registers are placed by timing, not moved onto their pins; the worst rx input keeps +14.3 ps at SS.
+- The credit loop keeps release 2.0's RTL and closes by placement and repair, at +3.4 ps in run 26 (+27.4 ps on
+  fe1ec1b's layout), where the plan wanted it closed in the RTL (specification, section Release 3.0, RTL changes).
+- The flow does not steer the SRAM inputs' hold buffers: on the layout of runs 26 and 27, 14 of the 112 read address
+  pins and 14 of the 16 read enables are driven by a hold buffer (fe1ec1b's layout: 6 and 11; release 2.0's: 13 and
+  3; counted from the DEF's nets, a pin whose net is driven by an instance of the hold repair). The read address
+  keeps +7.2 ps with them.
+- The rx registers are placed by timing, not moved onto their pins; the worst rx input keeps +36.8 ps at SS.
+- ``test=cancel_backlog`` is one fixed case (ports, phase against the static word and seed), and its 297 flits are 7
+  above its bound.
+- The nomination model's passed-over check does not count slots that another queue of the same input takes, because
+  its one-bit preference is never reloaded, so it does not show that a flow keeps its share against other queues.
 - The three branches that the benches leave uncovered (98.3% of branches covered) are the new SRAM edge checks'
   guards against a clock pin rising to x, which no run takes.

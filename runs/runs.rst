@@ -37,6 +37,8 @@ run   commit    stage      WNS (ps)  TNS (ps)     hold (ps)  ovfl   DRC      cel
 23    c5016f6   timing     -60.5     -35,930.0    +6.1       0      0        118k  18,128    `Release 3.0`_
 24    2a1fa51   sign-off   +14.3     0.0          +6.5       0      0        131k  19,863    `Release 3.0`_
 25    fe1ec1b   release    +14.3     0.0          +6.5       0      0        131k  19,863    `Release 3.0`_
+26    e8df74e   sign-off   +3.4      0.0          +6.6       0      0        129k  19,287    `Release 3.0`_
+27    0236bd8   release    +3.4      0.0          +6.6       0      0        129k  19,287    `Release 3.0`_
 ===== ========= ========== ========= ============ ========== ====== ======== ===== ========= ======================================
 
 Cells after placement count taps, tie cells and repair buffers; a dash marks a figure that was not kept.
@@ -52,7 +54,8 @@ from a clean checkout. Run 17 is the power check alone over the third schedule's
 lack of disk space, and run 19 repeated it on the same build. Runs 21 and 22 judge release 2.0's build from a second clean
 checkout, once its views were written from OpenROAD's extraction. Run 23 times release 2.0's layout at 640 ps under
 release 3.0's limits and constraints (sign-off's slack, power and IR drop checks), the baseline of release 3.0, and
-run 24 judges release 3.0's build from a clean checkout, and run 25 with the release bars from a second one.
+run 24 judges release 3.0's build from a clean checkout, and run 25 with the release bars from a second one. Runs 26
+and 27 do the same for release 3.0 with the mended cancel rule, a new layout.
 
 .. _First synthesis and TSI_DEPTH: first_synthesis.rst
 .. _First placement: first_placement.rst
