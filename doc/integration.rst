@@ -376,25 +376,28 @@ speed-grade-compare-abstract`` holds its abstract to release 2.0's, so both bins
 register reads revision 0x30. Its views are built by ``make speed-grade-views`` into ``build/speed_grade/nts/views``
 and committed in ``views/speed_grade/``.
 
-One behaviour changes at the pins: ``P_tx_credit`` now drives its queue bits as 0 whenever its valid bit is 0, as the
-section Links and credits asks. Releases 1.0 to 2.0 left the last nominated queue there, so a neighbour that reads
-the queue bits without valid behaves differently with them.
+Two behaviours change at the pins. ``P_tx_credit`` now drives its queue bits as 0 whenever its valid bit is 0, as
+the section Links and credits asks; releases 1.0 to 2.0 left the last nominated queue there, so a neighbour that reads
+the queue bits without valid behaves differently with them. A flit whose nomination a static word cancels is
+nominated again in the cycle of the cancel, so a backlogged flow keeps every free slot of its output even when each
+of them follows a slot with a static word of its input; releases 1.0 to 2.0, and release 3.0's first layout at commit
+fe1ec1b, skip that cycle and can stop such a flow for good (interface specification, section Requests that meet).
 
-Every tx word and tx credit comes from a register at its pin: the link outputs' worst setup at SS is +101.3 ps,
-against -11.2 ps for release 2.0's layout at the same period (run 23). From release 3.0's sign-off run (run 24) by
+Every tx word and tx credit comes from a register at its pin: the link outputs' worst setup at SS is +110.6 ps,
+against -11.2 ps for release 2.0's layout at the same period (run 23). From release 3.0's sign-off run (run 26) by
 ``make speed-grade-timing-checks``:
 
 =================== ====================== ========================== ==========================
 outputs, 3.0        setup at SS (ps)       hold at SS (ps)            hold at FF (ps)
                     sign-off / opposite    sign-off / opposite        sign-off / opposite
 =================== ====================== ========================== ==========================
-cluster ports       135.1 / 80.9           94.4 / 40.2                48.0 / 15.9
-                    (cluster08)            (cluster02)                (cluster02)
-link ports          101.3 / 47.1           100.2 / 46.0               46.3 / 14.2
-                    (link13)               (link14)                   (link13)
-APB outputs         1825.4 / 1802.8        98.4 / 75.7                47.3 / 34.5
+cluster ports       137.8 / 89.8           98.2 / 50.2                43.3 / 16.7
+                    (cluster09)            (cluster04)                (cluster02)
+link ports          110.6 / 62.6           94.1 / 46.0                42.8 / 16.2
+                    (link14)               (link15)                   (link13)
+APB outputs         1809.6 / 1787.1        109.5 / 86.9               53.6 / 41.1
 =================== ====================== ========================== ==========================
 
-The narrowest port hold margins at FF on sign-off's extraction are 20.5 ps (``clk``, against 9.3 ps asked) and
-20.7 ps (``pclk``, against 4.0 ps). The mean ``clk`` arrival at the registers is 320.7 ps at SS in sign-off's
-report, and the port registers stand within 8.8 ps of it.
+The narrowest port hold slacks at FF on sign-off's extraction are 16.5 ps (``clk``, against 8.6 ps asked) and
+23.6 ps (``pclk``, against 4.0 ps). The mean ``clk`` arrival at the registers is 296.5 ps at SS in sign-off's
+report, and the port registers stand within 10.7 ps of it.

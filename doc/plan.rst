@@ -1128,17 +1128,19 @@ of failing paths, within the 32% limit.
 Spares
 ~~~~~~
 
-A metal-only fix adds wire from the logic to the nearest group and back, about 1 ps of delay for every um of
-distance at SS (13 to 46 ps at release 2.0's mean and farthest distances, 15.8 and 45.4 um; design review, finding
-G5). At 640 ps release 3.0 closes with
-median setup slacks of 50 ps on the queue read address, 92 ps at the rx registers and 200 ps at the tx outputs (a
-working layout, sign-off's timing at SS), so the groups must stand close enough that a fix on a median path keeps
-half its slack. Groups every 12.5 um near the ports and SRAMs, and every 50 um in the centre column, give 216 groups;
-``make check-layout`` holds the mean distance from port registers and SRAM inputs to 12.5 um, the farthest to 45 um,
-and every point of the centre column to 25 um. ``make speed-grade-sample-fix`` times one sample on the release
-layout: the drop error bit of port 0 read inverted through the spare inverter 9.0 um away adds 18.5 um of wire and
-takes 24.6 ps from the bit's read path at SS (314.5 to 289.9 ps), the spare's own delay included, with no router or
-antenna violation and the base layers unchanged.
+A metal-only fix adds wire from the logic to the nearest group and back, about 1 ps of delay for every um of distance
+at SS (13 to 46 ps at release 2.0's mean and farthest distances, 15.8 and 45.4 um; design review, finding G5). At 640
+ps release 3.0 closes with median setup slacks of 50 ps on the queue read address, 92 ps at the rx registers and 200
+ps at the tx outputs (a working layout, sign-off's timing at SS), so the groups must stand close enough that a fix on
+a median path keeps half its slack. Groups every 12.5 um near the ports and SRAMs, and every 50 um in the centre
+column, give 216 groups; ``make check-layout`` holds the mean distance from port registers and SRAM inputs to 12.5 um,
+the farthest to 45 um, and every point of the centre column to 25 um. ``make speed-grade-sample-fix`` times one sample
+on release 3.0's first layout (commit fe1ec1b): the drop error bit of port 0 read inverted through the spare inverter
+9.0 um away adds 18.5 um of wire and takes 24.6 ps from the bit's read path at SS (314.5 to 289.9 ps), the spare's own
+delay included, with no router or antenna violation and the base layers unchanged. On the layout of the mended cancel
+rule the same script adds 6.9 um of wire and takes 18.1 ps from that path, but fails its design-wide check, because
+the flow's own extraction reads the design at -16.8 ps before any change (sign-off's: +3.4 ps), so no sample fix was
+timed on that layout.
 
 Insertion delay bound
 ~~~~~~~~~~~~~~~~~~~~~
